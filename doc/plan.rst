@@ -61,11 +61,11 @@ Edge  Stage                                                        Place
 -2    slice start register                                         slice east edge
 -1    snapshot taken; walker read request register                 slice
 0     read issues; first-beat request register                     macros
-1     read capture register                                        pin channel between mirrored macros
+1     read capture register (one for both caches)                  pin channel between mirrored macros
 2     line buffer                                                  lanes
 3-4   deltas, eight words a cycle at eight lanes                   lanes
-5     format and size, raw copy of the line                        packer
-6     beat register, entry into the egress FIFO                    packer, egress
+5     fit flags, format and size, raw copy of the line             packer
+6     egress FIFO entry, which is the beat register                egress
 7     slice output register                                        slice east edge
 8     ingress register                                             spine beside the slice
 9     transport register                                           spine
@@ -88,9 +88,12 @@ The lanes work on one stream of 32-bit words, ``LANES`` words a cycle, one word
 a lane. Lines follow each other in the stream with no gap, across cycle
 boundaries, so with ``LANES`` = 5 a cycle can carry the last word of one line
 and the first four of the next. Two line buffers and the read capture register
-feed the stream, so the walker can keep three lines in flight. Each lane
-subtracts the base (word 0 of its line) from its word and reports whether the
-delta fits in 0, 4, 8 or 12 signed bits. The packer takes the smallest width
+feed the stream, so the walker can keep three lines in flight. Each lane has
+its own registered copy of the stream selection, which keeps the fan-out of the
+selection small. Each lane subtracts the base (word 0 of its line) from its
+word and registers the 32-bit delta; the packer then finds whether each delta
+fits in 0, 4, 8 or 12 signed bits, because the selection, subtraction and fit
+check do not fit one cycle together. The packer takes the smallest width
 that every delta of the line fits and builds one beat, or two raw beats when
 no width fits. A slice therefore compresses a line every ``16/LANES`` cycles on
 average for every ``LANES`` from 2 to 8, and exactly every ``16/LANES`` cycles
@@ -133,7 +136,10 @@ slices are one hardened block and do not know their number, so the top sends
 each slice its own bank for the slot.
 
 A slice reports ``slot_done`` when at most ``SLOT_LEAD`` (3) readable lines
-remain in its bank. The top moves to the next slot once every slice has
+remain in its bank; a line held out as half-written does not count. The walker
+keeps its working bank's dirty and pending bits in registers of their own,
+loaded when it moves to a bank, so the pick does not select among 512 bits in
+the cycle of the read request. The top moves to the next slot once every slice has
 reported done for its current bank, and a slice finishes its old bank's lines
 before it starts on the new bank. The round trip of the report and the new
 bank is five cycles, and three lines take six cycles at eight lanes, so a slot
@@ -165,9 +171,10 @@ the crossbar register on ``g+8``, where the crossbar expects it, and the write
 channel on ``g+9``. If no beat arrives, the grant is returned: the channel gets
 its credit back and the slice its request. At eight lanes a first-beat request
 leaves the slice on edge 0 and its grant is issued on edge 2, so the beat leaves
-the slice on edge 7, exactly when the packer delivers it. At fewer lanes a
-first-beat grant can arrive before its beat and is then returned and issued
-again, which costs channel cycles but no data.
+the slice on edge 7, exactly when the packer delivers it. At fewer lanes
+the first-beat request is delayed by ``16/LANES - 2`` cycles; a grant that
+still arrives before its beat is returned and issued again, which costs
+channel cycles but no data.
 
 Because grants follow the channel of the oldest beat and not the current slot,
 beats that wait in a slice's FIFO at a slot change still drain on their own
@@ -192,9 +199,11 @@ port and, through the slice's ``bist_busy``, the context port, and waits 16
 cycles so that beats and a command already in flight land. The run goes ahead
 only if no line is dirty or pending, the fill queue and the flush path are
 empty and no start arrived meanwhile; otherwise it is refused and the ports
-reopen. This rules out both a BIST that erases lines of a running flush and one
+reopen. A context start that reaches the slice in the check cycle also refuses the
+run. This rules out both a BIST that erases lines of a running flush and one
 that erases a fill acknowledged just before the start. March C- ends with a
-read of zeros, so every tag word reads invalid afterwards.
+read of zeros, so every tag word reads invalid afterwards. The final read
+element runs upward, and a run lasts about 2,700 cycles.
 
 Preemption ordering
 -------------------
@@ -215,12 +224,22 @@ after, half 1 of the half-written line             does not wait, sets no dirty 
 after, any other line                              sets dirty for the next flush
 =================================================  ============================================
 
-The walker issues no read while a ``pre`` beat is still unwritten, apart from
-the queue head written on the edge of the read request, so a read never
-overtakes a write of its own flush. It never reads the half-written line, so a
-line whose half 0 came before the command goes out once its half 1 is in, with
-both halves and the new tag. At the macros a read beats a fill write, and the
-fill goes in the next free cycle.
+A ``pre`` beat never waits. The walker issues no read while a ``pre`` beat is
+still unwritten, apart from a half 1 at the queue head written on the edge of
+the read request, so a read never overtakes a write of its own flush. At the
+macros a read beats a fill write, and the fill goes in the next free cycle. A
+waiting beat at the queue head sees its line's pending bit through two
+registers, so it is written two or three cycles after its line's read is
+requested, never before.
+
+Two registers track a half-written line. The first holds the line whose half 0
+has been classified but not its half 1; half 1 of that line neither waits nor
+sets a dirty bit when its half 0 came before the snapshot. The second holds the
+line whose half 0 is in the macros and half 1 is not; the walker never reads
+that line. A single register would not do: a half 0 of the new context that
+waits on a pending line would hold it and block that line's own read. So a line
+whose half 0 came before the command goes out once its half 1 is in, with both
+halves and the new tag.
 
 These rules were checked by a cycle model of the array pipeline and a model of
 the messages (see Verification).
