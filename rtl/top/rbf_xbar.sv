@@ -303,9 +303,17 @@ module rbf_xbar
       crossbar_q <= selected;
     end
 
+    // strobes are reset so that no control output is unknown after reset
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        output_strb <= '0;
+      end else if (crossbar_valid[c]) begin
+        output_strb <= crossbar_q.strb;
+      end
+    end
+
     // record beats carry only the low 25 address bits
     always_ff @(posedge output_clk) begin
-      output_strb <= crossbar_q.strb;
       output_data <= crossbar_q.data;
       if (crossbar_q.record) begin
         output_addr <= {meta_base, crossbar_q.addr[24:0]};
