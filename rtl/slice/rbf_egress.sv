@@ -4,7 +4,9 @@
 // reserves room for a line's worst case before its read issues, and the room
 // comes back as beats leave and once the line's record count is known. A grant
 // is used three edges after it arrives, and only for the FIFO head's channel;
-// any other grant is left unused and the top returns it.
+// any other grant is left unused and the top returns it. The pop is decided
+// one edge ahead, so the room counts a leaving beat one cycle early; no write
+// that this room admits can land before that beat has left.
 module rbf_egress
   import rbf_pkg::LANES;
 (
@@ -91,7 +93,8 @@ module rbf_egress
     assign delay_busy = |delay;
   end
 
-  // write slots
+  // write slots; a record beat was closed by a line whose first beat is already
+  // in the FIFO, so it takes slot 0, ahead of a data beat of the same cycle
   logic         slot0_valid;
   logic         slot1_valid;
   logic [1:0]   slot0_channel;
@@ -102,9 +105,9 @@ module rbf_egress
   assign record_address = {6'd0, record_cache, record_tag, record_bank_high};
   assign slot0_valid = beat_valid || record_valid;
   assign slot1_valid = beat_valid && record_valid;
-  assign slot0_channel = beat_valid ? beat_index[1:0] : record_channel;
-  assign slot0_data = beat_valid ? beat_data : record_data;
-  assign slot0_address = beat_valid ? {beat_cache, beat_tag, beat_index, beat_half} : record_address;
+  assign slot0_channel = record_valid ? record_channel : beat_index[1:0];
+  assign slot0_data = record_valid ? record_data : beat_data;
+  assign slot0_address = record_valid ? record_address : {beat_cache, beat_tag, beat_index, beat_half};
 
   // FIFO
   logic [DEPTH-1:0][255:0] fifo_data;
@@ -141,14 +144,14 @@ module rbf_egress
 
     always_ff @(posedge entry_clk) begin
       if (write1) begin
-        data <= record_data;
-        address <= record_address;
-        record <= 1'b1;
-        channel <= record_channel;
+        data <= beat_data;
+        address <= {beat_cache, beat_tag, beat_index, beat_half};
+        record <= 1'b0;
+        channel <= beat_index[1:0];
       end else begin
         data <= slot0_data;
         address <= slot0_address;
-        record <= !beat_valid;
+        record <= record_valid;
         channel <= slot0_channel;
       end
     end
@@ -160,7 +163,7 @@ module rbf_egress
 
     always_comb begin
       if (write1) begin
-        channel_next[i] = record_channel;
+        channel_next[i] = beat_index[1:0];
       end else if (write0) begin
         channel_next[i] = slot0_channel;
       end else begin
@@ -184,23 +187,33 @@ module rbf_egress
     end
   end
 
-  // grants: input register, two delay registers, then the pop
-  logic [2:0]      grant_valid;
-  logic [2:0][1:0] grant_channel;
+  // grants: input register, delay register, then the pop register, which
+  // looks at the head as it will be after this edge
+  logic [1:0]      grant_valid;
+  logic [1:0][1:0] grant_channel;
+  logic            pop_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      grant_valid <= 3'd0;
+      grant_valid <= 2'd0;
     end else begin
-      grant_valid <= {grant_valid[1:0], flush_grant};
+      grant_valid <= {grant_valid[0], flush_grant};
     end
   end
 
   always_ff @(posedge clk) begin
-    grant_channel <= {grant_channel[1:0], flush_grant_channel};
+    grant_channel <= {grant_channel[0], flush_grant_channel};
   end
 
-  assign pop = grant_valid[2] && count != 5'd0 && fifo_channel[read_pointer] == grant_channel[2];
+  assign pop_next = grant_valid[1] && count_next != 5'd0 && channel_next[read_pointer + {3'd0, pop}] == grant_channel[1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pop <= 1'b0;
+    end else begin
+      pop <= pop_next;
+    end
+  end
 
   // output register
   logic output_clk;
@@ -240,7 +253,7 @@ module rbf_egress
     end
   end
 
-  // room = free entries minus reservations
+  // room = free entries, counting the pop of the next edge, minus reservations
   logic [4:0] reserve_amount;
   logic [4:0] release_amount;
 
@@ -259,7 +272,7 @@ module rbf_egress
     if (!rst_n) begin
       room <= 5'(DEPTH);
     end else begin
-      room <= room - reserve_amount + release_amount + {4'd0, pop};
+      room <= room - reserve_amount + release_amount + {4'd0, pop_next};
     end
   end
 

@@ -4,8 +4,10 @@
 // into the next free entry; it holds while both entries are busy. The lanes
 // see one continuous stream of words, LANES a cycle, and a cycle may carry the
 // tail of one line and the head of the next. An entry stays busy until the
-// packer has copied it, but its credit returns once the stream has passed its
-// last word.
+// packer has copied it, but its credit returns one cycle before the stream
+// passes its last word: the read that the credit admits is captured four edges
+// later, one edge after the copy has let the line in the capture register move
+// into the entry.
 module rbf_line_buffer
   import rbf_pkg::LANES;
 (
@@ -172,7 +174,8 @@ module rbf_line_buffer
   assign current_ready = entry_full[stream_pointer] && !entry_consumed[stream_pointer];
   assign next_ready = entry_full[!stream_pointer] && !entry_consumed[!stream_pointer];
   assign line_end = current_ready && remaining <= 5'(LANES);
-  assign credit_return = line_end;
+  // one cycle before line_end; a line has exactly one such cycle
+  assign credit_return = current_ready && remaining > 5'(LANES) && remaining <= 5'(2 * LANES);
 
   // next stream and entry state
   logic       pointer_next;

@@ -2,9 +2,9 @@
 //
 // Fits and 12-bit deltas are collected per line buffer entry as the lanes
 // deliver them. When word 15 arrives the format is chosen and the line is
-// copied out of its entry, which is freed one edge later. The next edge writes the
-// beat (compressed, or raw half 0) into the egress FIFO, and a raw line writes
-// half 1 one edge later.
+// copied out of its entry, which is freed on the edge of the copy. The next edge
+// writes the beat (compressed, or raw half 0) into the egress FIFO, and a raw
+// line writes half 1 one edge later.
 module rbf_packer
   import rbf_pkg::LANES;
   import rbf_pkg::FORMAT_RAW;
@@ -180,9 +180,10 @@ module rbf_packer
     end
   end
 
-  // the entry is given back one edge after the copy
-  assign release_valid = line_new;
-  assign release_entry = format_entry;
+  // the entry is given back on the edge of the copy, so the line buffer can
+  // load it in time for the stream to run on without a gap
+  assign release_valid = complete;
+  assign release_entry = complete_entry;
 
   assign line_valid = line_new;
   assign line_raw = line_format == FORMAT_RAW;

@@ -141,11 +141,24 @@ module rbf_walker
   // issue permission; the room does not yet hold the reservation of last cycle's pick
   logic [4:0] room_left;
   logic       room_ok;
+  logic       last_hold;
   logic       pick;
 
   assign room_left = egress_room - (request_valid ? (request_last ? 5'd5 : 5'd3) : 5'd0);
   assign room_ok = bank_last ? (room_left >= 5'd5) : (room_left >= 5'd3);
-  assign pick = bank_pickable && credits != 2'd0 && room_ok && !fill_block && !bist_active;
+  assign pick = bank_pickable && credits != 2'd0 && room_ok && !fill_block && !bist_active && !last_hold;
+
+  // The last line of a bank closes up to three record groups, whose beats
+  // reach the egress FIFO one a cycle. One cycle without a read after it
+  // keeps the next bank's first beat behind them, so the FIFO head changes
+  // channel once at a slot change instead of three times.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_hold <= 1'b0;
+    end else begin
+      last_hold <= request_valid && request_last;
+    end
+  end
 
   // read request register
   always_ff @(posedge clk) begin
