@@ -27,17 +27,17 @@ First review
      - A slice accepts half 0 of a line, the command is accepted before half 1, and the flush sends the new half 0 and tag with the old occupant's half 1.
      - high
      - A line is sent as half 0 then half 1; the walker skips a pending line whose half 1 is missing, and that beat does not wait.
-     - ``split_line``; array pipeline model
+     - ``split``; array pipeline model
    * - R2
      - Records placed by cache slot: tile A (tag 0x0100, index 0x29) flushed compressed, tile B (tag 0x0200) raw in the same slot later, and restoring A reads raw.
      - high
      - Each record sits at its tile's own DRAM line number, bank-major, written with byte strobes; only flushed tiles' records are written.
-     - ``records``
+     - ``retag``
    * - R3
      - ``slot_done`` three lines early closed a record beat on the slot change, so those lines' records were lost.
      - high
      - A line that is last in its bank closes the record groups; groups are never closed by the slot change.
-     - ``rate``, ``records``
+     - ``rate``, ``retag``
    * - R4
      - ``ctx_done`` rose when the pending bitmap emptied, while beats, records and withheld credits were still in the cluster.
      - high
@@ -90,22 +90,22 @@ Second review
      - Line X is dirty; the command is accepted, and one cycle later a fill to X is checked against a pending bitmap that the snapshot has not yet written, so it overwrites X before its flush read.
      - high
      - The fill path from the port to classification is as long as the command path to the snapshot; a beat accepted on the command's edge is flushed with it, and a later one is checked against the snapshot.
-     - ``ordering``; array pipeline model
+     - ``sharing``, ``split``; array pipeline model
    * - S2
      - Slices 0 and 4 hold credits for channel 0 and send in one cycle; both beats reach the crossbar together and one is lost.
      - high
      - Timed grants: one per channel per cycle, equal latency to every slice, used on arrival or returned.
-     - ``shared``; crossbar assertion; message model
+     - ``sharing``; crossbar assertion; message model
    * - S3
      - At a slot change a slice's queued beats need their old channel, whose credits went back; its FIFO stays full and the flush hangs.
      - high
      - Grants follow the channel of each slice's oldest beat, not the slot.
-     - ``shared``; message model
+     - ``sharing``, ``rate``; message model
    * - S4
      - Every line in a bank has its own tag, record beats outnumber their free channel cycles and an open record is overwritten.
      - high
      - Records are merged in the slice and wait in its egress FIFO, where the walker reserves room for them; they are granted like data beats.
-     - ``records``; meta queue assertion
+     - ``retag``; meta queue assertion
    * - S5
      - BIST started during a flush (dirty bitmap already empty) or with a fill just acknowledged erases lines.
      - high
@@ -128,7 +128,7 @@ Changes after the second review
      - Record merging moved from the top into the slice (``rbf_meta``): a record beat closed by a line of another bank goes on that line's channel, not its own bank's.
      - holds
      - The channel of a record beat is free in the specification; only the address matters.
-     - ``records``
+     - ``retag``
    * - C2
      - A grant issued before its beat exists (fewer than eight lanes) is wasted.
      - holds
