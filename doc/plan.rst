@@ -241,6 +241,11 @@ waits on a pending line would hold it and block that line's own read. So a line
 whose half 0 came before the command goes out once its half 1 is in, with both
 halves and the new tag.
 
+Two consequences follow. A flush cannot end before the half 1 of a line whose
+half 0 came on or before the command has been written, so ``ctx_done`` then
+waits on the fill port. And a half 0 that waits on its pending line must not
+hold the line against the walker, or the line's own read never comes.
+
 These rules were checked by a cycle model of the array pipeline and a model of
 the messages (see Verification).
 
@@ -395,8 +400,20 @@ counted at 3.0 mW (256x128) and 1.2 mW (256x32) each, 26.4 mW a slice.
 Verification
 ------------
 
-The ordering and grant rules were model-checked before the RTL of the units
-they cover (``make model``). The reference model and this specification come
+The ordering and grant rules were model-checked while the RTL of the units
+they cover was written (``make model``, about five minutes). The message model
+has two slices sharing one write channel, small credit counts, fills before and
+after the command, returned grants, record eviction and slot changes; the array
+pipeline model has one slice's tables, fill queue and walker cycle by cycle. A
+first set of ordering rules, with one half-written register cleared when half
+1 is written, was found unsound: a waiting half 0 held its own line against the
+walker (deadlock), a newer half 0 replaced a straddling half 1 that was still
+queued, and a half 0 on the command's edge could be read in the snapshot cycle
+before its half 1. The rules above avoid all three, and each counterexample is
+a directed case of the testbench's ``split`` run. The models leave out cycle
+timing of the grants (model of the messages), slots and credits (array
+pipeline model), BIST, resets, the register port, addresses and compression
+contents; their ``SLOT_LEAD`` is 1 and their record unit has one open group. The reference model and this specification come
 before the RTL. The self-checking cluster testbench is written from the
 interface document and tests each slice where it stands; its runs, including
 the rate, latency and power workloads, are listed in the design review table
