@@ -246,8 +246,12 @@ half 0 came on or before the command has been written, so ``ctx_done`` then
 waits on the fill port. And a half 0 that waits on its pending line must not
 hold the line against the walker, or the line's own read never comes.
 
-These rules were checked by a cycle model of the array pipeline and a model of
-the messages (see Verification).
+The array pipeline model (see Verification) checks these rules in an
+equivalent form: one half-written register, set by every half 0 and cleared
+when its half 1 is classified, holds the line against the walker from the
+snapshot on. The RTL holds it with the ``pre`` flag until half 0 is written and
+with the second register until half 1 is written; the testbench's directed
+cases check that form.
 
 Clocks and resets
 -----------------
@@ -409,7 +413,7 @@ first set of ordering rules, with one half-written register cleared when half
 1 is written, was found unsound: a waiting half 0 held its own line against the
 walker (deadlock), a newer half 0 replaced a straddling half 1 that was still
 queued, and a half 0 on the command's edge could be read in the snapshot cycle
-before its half 1. The rules above avoid all three, and each counterexample is
+before its half 1. The corrected rules avoid all three, and each counterexample is
 a directed case of the testbench's ``split`` run. The models leave out cycle
 timing of the grants (model of the messages), slots and credits (array
 pipeline model), BIST, resets, the register port, addresses and compression
