@@ -350,7 +350,7 @@ Port                           Dir  Description
 ``slot_done_bank[3:0]``        out  The bank that ``slot_done`` refers to
 ``slot_pending[15:0]``         out  Bit ``b``: bank ``b`` holds a pending line
 ``flush_req[2:0]``             out  Beats newly requested this cycle (any channel)
-``flush_head_channel[1:0]``    out  Channel of the oldest beat not yet sent
+``flush_head_channel[1:0]``    out  Channel of the oldest beat that no grant already received will take
 ``flush_grant``                in   A grant for the channel in ``flush_grant_channel``
 ``flush_grant_channel[1:0]``   in
 ``flush_valid``                out  Beat sent

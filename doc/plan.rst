@@ -158,7 +158,9 @@ never meet at one channel in one cycle.
 Each slice requests one grant for each beat it will send. It requests a
 line's first beat when the read issues, a raw line's second beat when its
 format is known, and each record beat when ``rbf_meta`` closes it. It also
-shows the channel of its oldest unsent beat. The crossbar keeps a request
+shows the channel of its oldest beat that no grant already received will take,
+so the crossbar can start on a slice's next channel while the last grants of
+the old one are still on their way. The crossbar keeps a request
 count per slice and a credit count per channel. Each cycle, for each channel,
 it grants one slice whose oldest beat is for that channel, whose request count
 is above zero, in round-robin order, if the channel has a credit. A slice names
@@ -175,6 +177,11 @@ the slice on edge 7, exactly when the packer delivers it. At fewer lanes
 the first-beat request is delayed by ``16/LANES - 2`` cycles; a grant that
 still arrives before its beat is returned and issued again, which costs
 channel cycles but no data.
+
+The slice holds a line's first-beat request back one cycle for each read still
+ahead of it in the line buffer, so that at eight lanes the grant arrives with
+the beat and is not returned. A line that will not produce a second data beat
+gives its reserved FIFO entry back when its format is known.
 
 Because grants follow the channel of the oldest beat and not the current slot,
 beats that wait in a slice's FIFO at a slot change still drain on their own

@@ -2,7 +2,8 @@
 //
 // Data beats and record beats share one FIFO with two write ports. The walker
 // reserves room for a line's worst case before its read issues, and the room
-// comes back as beats leave and once the line's record count is known. A grant
+// comes back as beats leave, once the line's format is known (a packed line
+// needs one data entry of its two) and once its record count is known. A grant
 // is used three edges after it arrives, and only for the FIFO head's channel;
 // any other grant is left unused and the top returns it. The pop is decided
 // one edge ahead, so the room counts a leaving beat one cycle early; no write
@@ -21,6 +22,7 @@ module rbf_egress
   input  logic         request_valid,
   input  logic         request_last,
   input  logic [1:0]   request_channel,
+  input  logic [1:0]   request_wait,
 
   // data beats
   input  logic         beat_valid,
@@ -30,6 +32,10 @@ module rbf_egress
   input  logic [15:0]  beat_tag,
   input  logic [7:0]   beat_index,
   input  logic         beat_half,
+
+  // line format, one edge before the line completes
+  input  logic         format_valid,
+  input  logic         format_packed,
 
   // completed line
   input  logic         line_valid,
@@ -72,11 +78,30 @@ module rbf_egress
   localparam int REQUEST_DELAY = (16 / LANES > 2) ? 16 / LANES - 2 : 0;
 
   // first-beat request
-  logic issue_request;
-  logic delay_busy;
+  logic [1:0] issue_count;
+  logic       delay_busy;
 
-  if (REQUEST_DELAY == 0) begin : g_no_delay
-    assign issue_request = request_valid;
+  if (REQUEST_DELAY == 0 && 16 % LANES == 0) begin : g_aligned
+    // A read that queues behind reads not yet in a line buffer entry reaches
+    // the packer one cycle later for each, and so does its request; an
+    // earlier grant would find no beat and be returned.
+    logic       late_one;
+    logic [1:0] late_two;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        late_one <= 1'b0;
+        late_two <= 2'd0;
+      end else begin
+        late_one <= request_valid && request_wait == 2'd1;
+        late_two <= {late_two[0], request_valid && request_wait == 2'd2};
+      end
+    end
+
+    assign issue_count = {1'b0, request_valid && request_wait == 2'd0} + {1'b0, late_one} + {1'b0, late_two[1]};
+    assign delay_busy = late_one || |late_two;
+  end else if (REQUEST_DELAY == 0) begin : g_no_delay
+    assign issue_count = {1'b0, request_valid};
     assign delay_busy = 1'b0;
   end else begin : g_delay
     logic [REQUEST_DELAY-1:0] delay;
@@ -89,7 +114,7 @@ module rbf_egress
       end
     end
 
-    assign issue_request = delay[REQUEST_DELAY-1];
+    assign issue_count = {1'b0, delay[REQUEST_DELAY-1]};
     assign delay_busy = |delay;
   end
 
@@ -263,8 +288,11 @@ module rbf_egress
       reserve_amount = request_last ? 5'd5 : 5'd3;
     end
     release_amount = 5'd0;
+    if (format_valid && format_packed) begin
+      release_amount = 5'd1;
+    end
     if (line_valid) begin
-      release_amount = (line_last ? 5'd5 : 5'd3) - (line_raw ? 5'd2 : 5'd1) - {3'd0, record_count};
+      release_amount = release_amount + (line_last ? 5'd3 : 5'd1) - {3'd0, record_count};
     end
   end
 
@@ -284,7 +312,7 @@ module rbf_egress
       flush_req <= 3'd0;
       outstanding <= 6'd0;
     end else begin
-      flush_req <= {2'd0, issue_request} + {2'd0, line_valid && line_raw} + {1'b0, record_count};
+      flush_req <= {1'b0, issue_count} + {2'd0, line_valid && line_raw} + {1'b0, record_count};
       outstanding <= outstanding + {3'd0, flush_req} - {5'd0, pop};
     end
   end
@@ -324,10 +352,47 @@ module rbf_egress
     end
   end
 
-  // head channel as it will be after this edge
+  // Head channel as it will be after this edge, passing over the beats that
+  // the two grants already received will take, so that the top starts on
+  // the next channel while those grants are still on their way to the pop.
+  // Only beats already in the FIFO are looked at, which keeps this off the
+  // late write and pop decisions; past them the oldest line in flight is
+  // named.
+  logic [3:0] after_pointer;
+  logic [4:0] after_count;
+  logic [1:0] after_channel0;
+  logic [1:0] after_channel1;
+  logic [1:0] after_channel2;
+  logic       first_covered;
+  logic       second_covered;
+  logic [1:0] covered;
+  logic [1:0] uncovered_channel;
+
+  assign after_pointer = read_pointer + {3'd0, pop};
+  assign after_count = count - {4'd0, pop};
+  assign after_channel0 = fifo_channel[after_pointer];
+  assign after_channel1 = fifo_channel[after_pointer + 4'd1];
+  assign after_channel2 = fifo_channel[after_pointer + 4'd2];
+
+  assign first_covered = grant_valid[1] && after_count != 5'd0 && after_channel0 == grant_channel[1];
+  assign second_covered = grant_valid[0] && (first_covered ? (after_count >= 5'd2 && after_channel1 == grant_channel[0]) : (after_count != 5'd0 && after_channel0 == grant_channel[0]));
+  assign covered = {1'b0, first_covered} + {1'b0, second_covered};
+
+  always_comb begin
+    case (covered)
+      2'd0: uncovered_channel = after_channel0;
+      2'd1: uncovered_channel = after_channel1;
+      default: uncovered_channel = after_channel2;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flush_head_channel <= 2'd0;
+    end else if (after_count > {3'd0, covered}) begin
+      flush_head_channel <= uncovered_channel;
+    end else if (flight_count != 4'd0) begin
+      flush_head_channel <= flight_channel[flight_head];
     end else if (count_next != 5'd0) begin
       flush_head_channel <= channel_next[read_pointer + {3'd0, pop}];
     end else if (flight_count_next != 4'd0) begin

@@ -46,6 +46,9 @@ module rbf_line_buffer
   output logic [1:0][7:0]         entry_index,
   output logic [1:0]              entry_last,
 
+  // reads not yet in an entry, ahead of a read issued now
+  output logic [1:0]              waiting,
+
   output logic                    busy
 );
 
@@ -266,6 +269,8 @@ module rbf_line_buffer
     assign lane_word[j] = entry_data[select_entry][{position, 5'd0} +: 32];
     assign lane_base[j] = entry_data[select_entry][31:0];
   end
+
+  assign waiting = {1'b0, issued_valid} + {1'b0, capture_valid};
 
   assign busy = issued_valid || capture_valid || |entry_full;
 

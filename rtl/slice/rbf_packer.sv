@@ -32,6 +32,10 @@ module rbf_packer
   output logic                   release_valid,
   output logic                   release_entry,
 
+  // format known, one edge before the line completes
+  output logic                   format_valid,
+  output logic                   format_packed,
+
   // data beat
   output logic                   beat_valid,
   output logic                   beat_first,
@@ -184,6 +188,10 @@ module rbf_packer
   // load it in time for the stream to run on without a gap
   assign release_valid = complete;
   assign release_entry = complete_entry;
+
+  // a width fits, so the line takes one beat
+  assign format_valid = complete;
+  assign format_packed = fits_final[3];
 
   assign line_valid = line_new;
   assign line_raw = line_format == FORMAT_RAW;

@@ -210,6 +210,7 @@ module rbf_slice
   logic [1:0][15:0]       entry_tag;
   logic [1:0][7:0]        entry_index;
   logic [1:0]             entry_last;
+  logic [1:0]             line_buffer_waiting;
   logic                   line_buffer_busy;
 
   rbf_line_buffer u_line_buffer (
@@ -237,6 +238,7 @@ module rbf_slice
     .entry_tag(entry_tag),
     .entry_index(entry_index),
     .entry_last(entry_last),
+    .waiting(line_buffer_waiting),
     .busy(line_buffer_busy)
   );
 
@@ -276,6 +278,8 @@ module rbf_slice
   logic [2:0]   line_format;
   logic         line_raw;
   logic         line_last;
+  logic         format_valid;
+  logic         format_packed;
   logic         packer_busy;
 
   rbf_packer u_packer (
@@ -293,6 +297,8 @@ module rbf_slice
     .entry_last(entry_last),
     .release_valid(release_valid),
     .release_entry(release_entry),
+    .format_valid(format_valid),
+    .format_packed(format_packed),
     .beat_valid(beat_valid),
     .beat_first(beat_first),
     .beat_data(beat_data),
@@ -349,6 +355,7 @@ module rbf_slice
     .request_valid(request_valid),
     .request_last(request_last),
     .request_channel(request_index[1:0]),
+    .request_wait(line_buffer_waiting),
     .beat_valid(beat_valid),
     .beat_first(beat_first),
     .beat_data(beat_data),
@@ -356,6 +363,8 @@ module rbf_slice
     .beat_tag(beat_tag),
     .beat_index(beat_index),
     .beat_half(beat_half),
+    .format_valid(format_valid),
+    .format_packed(format_packed),
     .line_valid(line_valid),
     .line_raw(line_raw),
     .line_last(line_last),
