@@ -1126,17 +1126,22 @@ module rbf_cluster_tb;
     accept_logging = 1'b1;
   endtask
 
-  // cycle on which port p took the beat with this address, or -1
-  function automatic int accept_cycle_of(int p, logic [25:0] address);
+  // cycle on which port p took the beat with this address (the first, or a later one), or -1
+  function automatic int accept_cycle_of(int p, logic [25:0] address, int occurrence = 0);
+    int found;
+    found = 0;
     foreach (accept_log_addr[p][k]) begin
-      if (accept_log_addr[p][k] == address) return accept_log_cycle[p][k];
+      if (accept_log_addr[p][k] != address) continue;
+      if (found == occurrence) return accept_log_cycle[p][k];
+      found++;
     end
     return -1;
   endfunction
 
-  task automatic expect_accept(int p, logic cache, logic [7:0] index, logic [15:0] tag, logic half, int expected);
+  task automatic expect_accept(int p, logic cache, logic [7:0] index, logic [15:0] tag, logic half, int expected,
+                               int occurrence = 0);
     int seen;
-    seen = accept_cycle_of(p, {cache, tag, index, half});
+    seen = accept_cycle_of(p, {cache, tag, index, half}, occurrence);
     if (seen != expected) begin
       fail($sformatf("port %0d took half %0d of line %0d/%h on cycle %0d, where the run needed cycle %0d", p, half,
                      cache, index, seen, expected));
@@ -1324,6 +1329,243 @@ module rbf_cluster_tb;
     check_all_clean();
   endtask
 
+  // Fill ordering against a command, from protocol model checking. Even slices use a line of their slot-0
+  // bank, odd slices one of their slot-6 bank, behind dirty lines of the slot-0 and slot-3 banks.
+
+  localparam int ORDER_FILLERS = 8;
+
+  function automatic logic [7:0] order_index(int slice, int row);
+    return bank_index(slot_bank(slice, (slice % 2 != 0) ? 6 : 0), row);
+  endfunction
+
+  task automatic order_fillers(int number);
+    for (int s = 0; s < SLICES; s++) begin
+      for (int r = 12; r < 16; r++) begin
+        push_line(s, 1'b1, bank_index(slot_bank(s, 0), r), tag_of(s, number), make_line(random_format()));
+        push_line(s, 1'b1, bank_index(slot_bank(s, 3), r), tag_of(s, number), make_line(random_format()));
+      end
+    end
+  endtask
+
+  task automatic expect_lines(int slice, int expected, string what);
+    if (slice_lines[slice] != expected) begin
+      fail($sformatf("%s: slice %0d flushed %0d lines, expected %0d", what, slice, slice_lines[slice], expected));
+    end
+  endtask
+
+  task automatic expect_command_at(int expected);
+    if (last_cmd_cycle != expected) fail($sformatf("command taken on cycle %0d, not %0d", last_cmd_cycle, expected));
+  endtask
+
+  // case 1: a dirty line refilled whole from the edge after the command (slices 0 to 3) or two edges after (4 to 7)
+  task automatic order_refill();
+    logic [7:0] index [SLICES];
+    logic [15:0] tag [SLICES];
+    int first [SLICES];
+    int accept_at;
+    for (int s = 0; s < SLICES; s++) begin
+      index[s] = order_index(s, 2 + s / 2);
+      // slices 2, 3, 6 and 7 refill with a new tag
+      tag[s] = tag_of(s, (s % 4 < 2) ? 100 : 101);
+      push_line(s, 1'b0, index[s], tag_of(s, 100), make_line(random_format()));
+    end
+    order_fillers(102);
+    wait_fills();
+    start_accept_log();
+    accept_at = cycle + 8;
+    request_command(8'h26, accept_at - 1);
+    for (int s = 0; s < SLICES; s++) begin
+      first[s] = accept_at + 1 + s / 4;
+      push_line(s, 1'b0, index[s], tag[s], make_line(random_format()), first[s] - 1);
+    end
+    wait_flush(2000);
+    expect_command_at(accept_at);
+    for (int s = 0; s < SLICES; s++) begin
+      expect_accept(s, 1'b0, index[s], tag[s], 1'b0, first[s]);
+      expect_accept(s, 1'b0, index[s], tag[s], 1'b1, first[s] + 1);
+      expect_lines(s, 1 + ORDER_FILLERS, "refill, flush 1");
+    end
+    accept_logging = 1'b0;
+    // the new pair is dirty for the next flush, which carries it
+    for (int s = 0; s < SLICES; s++) check_line_status(s, 4'h1);
+    for (int s = 0; s < SLICES; s++) check_tag(s, 1'b0, index[s]);
+    flush(8'h27, 2000);
+    for (int s = 0; s < SLICES; s++) expect_lines(s, 1, "refill, flush 2");
+    check_all_clean();
+  endtask
+
+  // case 2: half 0 before the command and half 1 on the edge after it, then at once a newer pair of the same
+  // line (slices 0 to 3) or of another line of its bank (4 to 7)
+  task automatic order_straddle();
+    logic [7:0] index [SLICES];
+    logic [7:0] newer_index [SLICES];
+    logic [15:0] newer_tag [SLICES];
+    logic [511:0] line [SLICES];
+    bit repeated [SLICES];
+    int accept_at;
+    for (int s = 0; s < SLICES; s++) begin
+      index[s] = order_index(s, 4 + s / 2);
+      newer_index[s] = (s < 4) ? index[s] : order_index(s, 1);
+      newer_tag[s] = tag_of(s, (s % 2 != 0) ? 105 : 104);
+      repeated[s] = newer_index[s] == index[s] && newer_tag[s] == tag_of(s, 104);
+      // slices 2, 3, 6 and 7 hold an older dirty line there
+      if (s % 4 >= 2) push_line(s, 1'b0, index[s], tag_of(s, 103), make_line(random_format()));
+    end
+    order_fillers(106);
+    wait_fills();
+    start_accept_log();
+    accept_at = cycle + 8;
+    request_command(8'h28, accept_at - 1);
+    for (int s = 0; s < SLICES; s++) begin
+      line[s] = make_line(random_format());
+      push_half(s, 1'b0, index[s], tag_of(s, 104), 1'b0, line[s][255:0], accept_at - 4);
+      push_half(s, 1'b0, index[s], tag_of(s, 104), 1'b1, line[s][511:256], accept_at);
+      push_line(s, 1'b0, newer_index[s], newer_tag[s], make_line(random_format()), accept_at + 1);
+    end
+    wait_flush(2000);
+    expect_command_at(accept_at);
+    for (int s = 0; s < SLICES; s++) begin
+      expect_accept(s, 1'b0, index[s], tag_of(s, 104), 1'b0, accept_at - 3);
+      expect_accept(s, 1'b0, index[s], tag_of(s, 104), 1'b1, accept_at + 1);
+      expect_accept(s, 1'b0, newer_index[s], newer_tag[s], 1'b0, accept_at + 2, repeated[s]);
+      expect_accept(s, 1'b0, newer_index[s], newer_tag[s], 1'b1, accept_at + 3, repeated[s]);
+      expect_lines(s, 1 + ORDER_FILLERS, "straddle, flush 1");
+    end
+    accept_logging = 1'b0;
+    for (int s = 0; s < SLICES; s++) check_line_status(s, 4'h1);
+    for (int s = 0; s < SLICES; s++) check_tag(s, 1'b0, newer_index[s]);
+    for (int s = 4; s < SLICES; s++) check_tag(s, 1'b0, index[s]);
+    flush(8'h29, 2000);
+    for (int s = 0; s < SLICES; s++) expect_lines(s, 1, "straddle, flush 2");
+    check_all_clean();
+  endtask
+
+  // case 3: the port stalls between the halves of a line across a whole flush. In slices 0 to 3 half 0 comes
+  // before the first command, which waits for half 1; in slices 4 to 7 half 0 comes after it over a dirty
+  // line and half 1 only after the second command.
+  task automatic order_stall();
+    logic [7:0] index [SLICES];
+    logic [15:0] tag [SLICES];
+    logic [511:0] line [SLICES];
+    int accept_at;
+    int second_at;
+    for (int s = 0; s < SLICES; s++) begin
+      index[s] = order_index(s, 6 + s / 4);
+      tag[s] = tag_of(s, (s % 2 != 0) ? 108 : 107);
+      line[s] = make_line(random_format());
+      if (s >= 4) push_line(s, 1'b0, index[s], tag_of(s, 107), make_line(random_format()));
+    end
+    order_fillers(109);
+    wait_fills();
+    start_accept_log();
+    accept_at = cycle + 8;
+    request_command(8'h2A, accept_at - 1);
+    for (int s = 0; s < SLICES; s++) begin
+      push_half(s, 1'b0, index[s], tag[s], 1'b0, line[s][255:0], (s < 4) ? accept_at - 3 : accept_at + s % 2);
+      if (s < 4) push_half(s, 1'b0, index[s], tag[s], 1'b1, line[s][511:256], accept_at + 149 + 20 * s);
+    end
+    wait_flush(2000);
+    expect_command_at(accept_at);
+    if (last_done_cycle <= accept_at + 210) fail($sformatf("stall: ctx_done on cycle %0d, before the last half 1", last_done_cycle));
+    for (int s = 0; s < SLICES; s++) begin
+      expect_accept(s, 1'b0, index[s], tag[s], 1'b0, (s < 4) ? accept_at - 2 : accept_at + 1 + s % 2);
+      if (s < 4) expect_accept(s, 1'b0, index[s], tag[s], 1'b1, accept_at + 150 + 20 * s);
+      expect_lines(s, 1 + ORDER_FILLERS, "stall, flush 1");
+    end
+    // slices 4 to 7 hold half 0 of the new pair, dirty
+    for (int s = 0; s < SLICES; s++) check_line_status(s, (s < 4) ? 4'h0 : 4'h1);
+    second_at = cycle + 8;
+    request_command(8'h2B, second_at - 1);
+    for (int s = 4; s < SLICES; s++) push_half(s, 1'b0, index[s], tag[s], 1'b1, line[s][511:256], second_at + 3 * (s - 4));
+    wait_flush(2000);
+    expect_command_at(second_at);
+    for (int s = 0; s < SLICES; s++) begin
+      if (s >= 4) expect_accept(s, 1'b0, index[s], tag[s], 1'b1, second_at + 1 + 3 * (s - 4));
+      expect_lines(s, (s < 4) ? 0 : 1, "stall, flush 2");
+    end
+    accept_logging = 1'b0;
+    check_all_clean();
+    for (int s = 4; s < SLICES; s++) check_tag(s, 1'b0, index[s]);
+  endtask
+
+  // case 4: half 0 on the command's edge and half 1 four or more edges later; slices 4 to 7 over a dirty line
+  task automatic order_edge();
+    logic [7:0] index [SLICES];
+    logic [15:0] tag [SLICES];
+    logic [511:0] line [SLICES];
+    int second [SLICES];
+    int accept_at;
+    for (int s = 0; s < SLICES; s++) begin
+      index[s] = order_index(s, 8 + s / 4);
+      tag[s] = tag_of(s, (s % 2 != 0) ? 111 : 110);
+      if (s >= 4) push_line(s, 1'b0, index[s], tag_of(s, 110), make_line(random_format()));
+    end
+    order_fillers(112);
+    wait_fills();
+    start_accept_log();
+    accept_at = cycle + 8;
+    request_command(8'h2C, accept_at - 1);
+    for (int s = 0; s < SLICES; s++) begin
+      second[s] = accept_at + 4 + 3 * (s % 4);
+      line[s] = make_line(random_format());
+      push_half(s, 1'b0, index[s], tag[s], 1'b0, line[s][255:0], accept_at - 1);
+      push_half(s, 1'b0, index[s], tag[s], 1'b1, line[s][511:256], second[s] - 1);
+    end
+    wait_flush(2000);
+    expect_command_at(accept_at);
+    for (int s = 0; s < SLICES; s++) begin
+      expect_accept(s, 1'b0, index[s], tag[s], 1'b0, accept_at);
+      expect_accept(s, 1'b0, index[s], tag[s], 1'b1, second[s]);
+      expect_lines(s, 1 + ORDER_FILLERS, "edge, flush 1");
+    end
+    accept_logging = 1'b0;
+    check_all_clean();
+    for (int s = 0; s < SLICES; s++) check_tag(s, 1'b0, index[s]);
+    flush(8'h2D, 300);
+    if (last_lines != 0) fail($sformatf("edge: the lines were left dirty: %0d lines in the next flush", last_lines));
+  endtask
+
+  // case 5: a pair straddling the command (half 0 on its edge), a newer pair of the line on the next two edges,
+  // and a second command waiting at the port
+  task automatic order_chain();
+    logic [7:0] index [SLICES];
+    logic [15:0] newer_tag [SLICES];
+    logic [511:0] line [SLICES];
+    int accept_at;
+    for (int s = 0; s < SLICES; s++) begin
+      index[s] = order_index(s, 10 + s / 4);
+      newer_tag[s] = tag_of(s, (s % 2 != 0) ? 114 : 113);
+      if (s >= 4) push_line(s, 1'b0, index[s], tag_of(s, 113), make_line(random_format()));
+    end
+    order_fillers(115);
+    wait_fills();
+    start_accept_log();
+    accept_at = cycle + 8;
+    request_command(8'h2E, accept_at - 1);
+    for (int s = 0; s < SLICES; s++) begin
+      line[s] = make_line(random_format());
+      push_half(s, 1'b0, index[s], tag_of(s, 113), 1'b0, line[s][255:0], accept_at - 1);
+      push_half(s, 1'b0, index[s], tag_of(s, 113), 1'b1, line[s][511:256], accept_at);
+      push_line(s, 1'b0, index[s], newer_tag[s], make_line(random_format()), accept_at + 1);
+    end
+    wait_command(100);
+    request_command(8'h2F);
+    wait_command(2000);
+    expect_command_at(accept_at);
+    if (last_lines != SLICES * (1 + ORDER_FILLERS)) fail($sformatf("chain: flush 1 carried %0d lines", last_lines));
+    wait_flush(2000);
+    for (int s = 0; s < SLICES; s++) begin
+      expect_accept(s, 1'b0, index[s], tag_of(s, 113), 1'b0, accept_at);
+      expect_accept(s, 1'b0, index[s], tag_of(s, 113), 1'b1, accept_at + 1);
+      expect_accept(s, 1'b0, index[s], newer_tag[s], 1'b0, accept_at + 2, s % 2 == 0);
+      expect_accept(s, 1'b0, index[s], newer_tag[s], 1'b1, accept_at + 3, s % 2 == 0);
+      expect_lines(s, 1, "chain, flush 2");
+    end
+    accept_logging = 1'b0;
+    check_all_clean();
+    for (int s = 0; s < SLICES; s++) check_tag(s, 1'b0, index[s]);
+  endtask
+
   // a command between the two halves of a line, in every slice
   task automatic run_split();
     logic [7:0] index [SLICES];
@@ -1391,6 +1633,13 @@ module rbf_cluster_tb;
     for (int s = 0; s < SLICES; s += 3) check_tag(s, cache[s], index[s]);
     flush(8'h25, 300);
     if (last_lines != 0) fail($sformatf("the split lines were left dirty: %0d lines in the next flush", last_lines));
+
+    // fill ordering against the command
+    order_refill();
+    order_straddle();
+    order_stall();
+    order_edge();
+    order_chain();
     check_flush_registers();
   endtask
 
