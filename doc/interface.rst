@@ -34,18 +34,18 @@ Cluster ports
 Clocks, resets and test
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-=====================  ======  ===========  ================================================
-Port                   Dir     Clock        Description
-=====================  ======  ===========  ================================================
-``clk``                in                   Core clock, 1.35 GHz
-``rst_n``              in      async        Core reset, active low
-``reg_clk``            in                   Register port clock, 200 MHz, asynchronous to ``clk``
-``reg_rst_n``          in      async        Register port reset, active low
-``test_mode``          in      static       1 in scan shift and capture; enables every clock gate
-``test_scan_en``       in      both         Scan shift enable
-``test_scan_in[36:0]`` in      both         Chain inputs
-``test_scan_out[36:0]`` out    both         Chain outputs
-=====================  ======  ===========  ================================================
+=======================  ======  ===========  ================================================
+Port                     Dir     Clock        Description
+=======================  ======  ===========  ================================================
+``clk``                  in                   Core clock, 1.35 GHz
+``rst_n``                in      async        Core reset, active low
+``reg_clk``              in                   Register port clock, 200 MHz, asynchronous to ``clk``
+``reg_rst_n``            in      async        Register port reset, active low
+``test_mode``            in      static       1 in scan shift and capture; enables every clock gate
+``test_scan_en``         in      both         Scan shift enable
+``test_scan_in[36:0]``   in      both         Chain inputs
+``test_scan_out[36:0]``  out     both         Chain outputs
+=======================  ======  ===========  ================================================
 
 Chain ``4s+k`` (``k`` = 0 to 3) runs through slice ``s``. Chains 32 to 35 are the
 top's ``clk`` chains and chain 36 its ``reg_clk`` chain. The chains are
@@ -228,23 +228,36 @@ four channels bound the cluster at four beats a cycle.
 Hazards
 -------
 
-=========================================================  ===================================================================================================
-Case                                                        Outcome
-=========================================================  ===================================================================================================
-Fill beat accepted on the command's edge                    Belongs to the flushed context; its line is flushed with it.
-Fill beat after the command, to a line of the flush          Waits until that line's read has issued; the flush carries the old data. Later beats on that port wait behind it.
-Fill beat after the command, to a line not in the flush      Written at once (at the first cycle in which its macros are free) and marks the line dirty for the next flush.
-Half 1 after the command, whose half 0 was before it          Does not wait. The line is read only once half 1 is written, so both halves go out in this flush, and the line is left clean.
-Fill write and flush read on one macro in one cycle         The read wins, and the fill is written in the next free cycle.
-Two fills to one line                                       Written in order; the later wins.
-Context command during a flush                              ``ctx_ready`` is low until ``ctx_done``.
-Context command while a BIST closes or runs                 ``ctx_ready`` is low; the command waits at the port.
-BIST start with a dirty or pending line, a fill in flight,  Refused: ``BIST_STATUS.refused`` is set, no memory is touched, and the fill port reopens.
-or a context command accepted during the closing window
-Channel with no credit                                      Its beats wait in the slices; every other channel goes on.
-Credit pulse when the channel already holds 32 credits      A receiver fault. The count is not raised beyond 32.
-Register access to an unmapped address                      Reads 0, writes are ignored, the access completes.
-=========================================================  ===================================================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Fill beat accepted on the command's edge
+     - Belongs to the flushed context; its line is flushed with it.
+   * - Fill beat after the command, to a line of the flush
+     - Waits until that line's read has issued; the flush carries the old data. Later beats on that port wait behind it.
+   * - Fill beat after the command, to a line not in the flush
+     - Written at once (at the first cycle in which its macros are free) and marks the line dirty for the next flush.
+   * - Half 1 after the command, whose half 0 was before it
+     - Does not wait. The line is read only once half 1 is written, so both halves go out in this flush, and the line is left clean.
+   * - Fill write and flush read on one macro in one cycle
+     - The read wins, and the fill is written in the next free cycle.
+   * - Two fills to one line
+     - Written in order; the later wins.
+   * - Context command during a flush
+     - ``ctx_ready`` is low until ``ctx_done``.
+   * - Context command while a BIST closes or runs
+     - ``ctx_ready`` is low; the command waits at the port.
+   * - BIST start with a dirty or pending line, a fill in flight,
+       or a context command accepted during the closing window
+     - Refused: ``BIST_STATUS.refused`` is set, no memory is touched, and the fill port reopens.
+   * - Channel with no credit
+     - Its beats wait in the slices; every other channel goes on.
+   * - Credit pulse when the channel already holds 32 credits
+     - A receiver fault. The count is not raised beyond 32.
+   * - Register access to an unmapped address
+     - Reads 0, writes are ignored, the access completes.
 
 Resets
 ------
