@@ -1,0 +1,181 @@
+# Synthesis and layout of the RBF slice and cluster (make STAGE BLOCK=rbf_slice|rbf_cluster)
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+
+BLOCK ?= rbf_slice
+BUILD := build/$(BLOCK)
+
+include tools/tools.mk
+
+# Kit
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VTS := L R SL
+STD_LIB_FILES := $(foreach vt,$(VTS),$(foreach group,AO_$(vt)VT_SS_nldm_211120.lib.gz INVBUF_$(vt)VT_SS_nldm_220122.lib.gz OA_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz,$(LIB_DIR)/asap7sc7p5t_$(group)))
+FAST_STD_LIB_FILES := $(subst _SS_,_FF_,$(STD_LIB_FILES))
+TYPICAL_STD_LIB_FILES := $(subst _SS_,_TT_,$(STD_LIB_FILES))
+MACROS := fakeram_256x128 fakeram7_256x32
+MACRO_LIB_FILES := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
+MACRO_LEF_FILES := $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+STD_LEF_FILES := $(foreach vt,$(VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# Cells that no step may pick: the platform's narrow cells, flops without a
+# scan twin (DFFHQx4, DFFLQx4), scan flops (the flow swaps them in) and clock
+# gates (only the RTL places them)
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* ICG*
+
+# Sources
+RTL_INCLUDE := rtl
+COMMON_RTL := rtl/rbf_pkg.sv $(sort $(wildcard rtl/common/*.sv))
+SLICE_RTL := $(sort $(wildcard rtl/slice/*.sv))
+TOP_RTL := $(sort $(wildcard rtl/top/*.sv))
+ifeq ($(BLOCK),rbf_slice)
+  SYNTH_SOURCES := $(COMMON_RTL) $(SLICE_RTL)
+  SYNTH_RESETS := rst_n
+else
+  SYNTH_SOURCES := $(COMMON_RTL) $(TOP_RTL)
+  SYNTH_RESETS := rst_n reg_rst_n
+endif
+SYNTH_SDC := constraints/$(BLOCK).func.sdc
+
+# Layout
+FLOW_SDC := constraints/$(BLOCK).func.sdc
+TAP_CELL := TAPCELL_ASAP7_75t_R
+MIN_ROUTING_LAYER := M2
+MIN_CLOCK_LAYER := M4
+ifeq ($(BLOCK),rbf_slice)
+  MAX_ROUTING_LAYER := M6
+  BLOCK_LIB_FILES :=
+  FAST_BLOCK_LIB_FILES :=
+  BLOCK_LEF_FILES :=
+else
+  MAX_ROUTING_LAYER := M7
+  BLOCK_LIB_FILES := build/rbf_slice/views/rbf_slice.slow.lib
+  FAST_BLOCK_LIB_FILES := build/rbf_slice/views/rbf_slice.fast.lib
+  BLOCK_LEF_FILES := build/rbf_slice/views/rbf_slice.lef
+endif
+
+export THREADS STD_LIB_FILES FAST_STD_LIB_FILES TYPICAL_STD_LIB_FILES MACRO_LIB_FILES MACRO_LEF_FILES TECH_LEF STD_LEF_FILES DONT_USE_CELLS RTL_INCLUDE
+export SYNTH_SOURCES SYNTH_RESETS SYNTH_SDC SYNTH_EFFORT
+export SIGNOFF_SDC_DIR := /opt/signoff
+export PLATFORM_DIR BLOCK BUILD FLOW_SDC TAP_CELL MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER
+export BLOCK_LIB_FILES FAST_BLOCK_LIB_FILES BLOCK_LEF_FILES PNR_HOOK_DIR
+
+# A stage runs again only when the content of its inputs changes, not their
+# dates: each stage keeps a stamp with the hashes of its scripts, settings and
+# upstream stamp, and $(call stamp,FILE,INPUTS,SETTINGS) rewrites it only when
+# these differ.
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo "$(3)" | sha256sum; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stage inputs changed: $(1)"; fi
+endef
+
+.PHONY: FORCE synth floorplan pdn place cts route views image floorplan-check floorplan-check-negative pnr-script
+
+# Synthesis
+$(BUILD)/synth/inputs.sha: $(BLOCK_LIB_FILES) $(FAST_BLOCK_LIB_FILES) FORCE
+	$(call stamp,$@,$(SYNTH_SOURCES) $(BLOCK_LIB_FILES) $(FAST_BLOCK_LIB_FILES) $(BLOCK_LEF_FILES) $(SYNTH_SDC) $(wildcard constraints/$(BLOCK).*.sdc) constraints/rbf_common.sdc tools/synth.tcl tools/tools.mk,$(DONT_USE_CELLS) $(SYNTH_EFFORT) $(SYNTH_RESETS) $(VTS))
+
+$(BUILD)/synth/$(BLOCK).v: $(BUILD)/synth/inputs.sha
+	SYNTH_TOP=$(BLOCK) SYNTH_OUT=$(BUILD)/synth $(call SYNTH_RUN,$(BUILD)/synth) 2>&1 | tee $(BUILD)/synth/synth.log
+
+synth: $(BUILD)/synth/$(BLOCK).v
+
+# Layout stages: each runs flow/STAGE.tcl on the database of the stage before
+FLOW_COMMON := flow/common.tcl flow/$(BLOCK).tcl flow/scan.tcl tools/tools.mk $(wildcard $(PNR_HOOK_DIR)/*.tcl) $(FLOW_SDC) $(wildcard constraints/$(BLOCK).*.sdc) constraints/rbf_common.sdc
+LAYOUT_SETTINGS := $(TAP_CELL) $(MIN_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(MAX_ROUTING_LAYER) $(DONT_USE_CELLS) $(BLOCK_LIB_FILES) $(BLOCK_LEF_FILES)
+
+$(BUILD)/2_floorplan.sha: $(BUILD)/synth/inputs.sha FORCE
+	$(call stamp,$@,$< flow/floorplan.tcl $(FLOW_COMMON),$(LAYOUT_SETTINGS))
+$(BUILD)/3_pdn.sha: $(BUILD)/2_floorplan.sha FORCE
+	$(call stamp,$@,$< flow/pdn.tcl $(FLOW_COMMON),$(LAYOUT_SETTINGS))
+$(BUILD)/4_place.sha: $(BUILD)/3_pdn.sha FORCE
+	$(call stamp,$@,$< flow/place.tcl $(FLOW_COMMON),$(LAYOUT_SETTINGS))
+$(BUILD)/5_cts.sha: $(BUILD)/4_place.sha FORCE
+	$(call stamp,$@,$< flow/cts.tcl $(FLOW_COMMON),$(LAYOUT_SETTINGS))
+$(BUILD)/6_route.sha: $(BUILD)/5_cts.sha FORCE
+	$(call stamp,$@,$< flow/route.tcl $(FLOW_COMMON),$(LAYOUT_SETTINGS))
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.sha $(BUILD)/synth/$(BLOCK).v
+$(BUILD)/3_pdn.odb: $(BUILD)/3_pdn.sha $(BUILD)/2_floorplan.odb
+$(BUILD)/4_place.odb: $(BUILD)/4_place.sha $(BUILD)/3_pdn.odb
+$(BUILD)/5_cts.odb: $(BUILD)/5_cts.sha $(BUILD)/4_place.odb
+$(BUILD)/6_route.odb: $(BUILD)/6_route.sha $(BUILD)/5_cts.odb
+
+$(BUILD)/%.odb:
+	@mkdir -p $(BUILD)/logs
+	/usr/bin/time -f "$*: %e s, %M kB" -o $(BUILD)/logs/$*.time $(call PNR_RUN,flow/$(word 2,$(subst _, ,$*)).tcl,$(BUILD)/logs/$*.log) > /dev/null
+	@cat $(BUILD)/logs/$*.time
+
+# Views of the slice for the top, one corner a session. The top's placement
+# takes them from the slice's placement, where clocks are ideal as in the
+# top's own; from its clock tree on it wants views of the routed slice
+# (VIEW_STAGE=6_route), which carry the slice's insertion delay.
+VIEW_STAGE ?= 4_place
+export VIEW_STAGE
+ifeq ($(BLOCK),rbf_slice)
+$(BUILD)/views/rbf_slice.slow.lib: $(BUILD)/$(VIEW_STAGE).odb flow/views.tcl constraints/rbf_common.sdc
+	@mkdir -p $(BUILD)/logs
+	VIEW_CORNER=slow $(call PNR_RUN,flow/views.tcl,$(BUILD)/logs/views.slow.log) > /dev/null
+	VIEW_CORNER=typical $(call PNR_RUN,flow/views.tcl,$(BUILD)/logs/views.typical.log) > /dev/null
+	VIEW_CORNER=fast $(call PNR_RUN,flow/views.tcl,$(BUILD)/logs/views.fast.log) > /dev/null
+$(BUILD)/views/rbf_slice.fast.lib $(BUILD)/views/rbf_slice.typical.lib $(BUILD)/views/rbf_slice.lef: $(BUILD)/views/rbf_slice.slow.lib
+else
+build/rbf_slice/views/rbf_slice.slow.lib: FORCE
+	$(MAKE) BLOCK=rbf_slice $@
+build/rbf_slice/views/rbf_slice.fast.lib build/rbf_slice/views/rbf_slice.typical.lib build/rbf_slice/views/rbf_slice.lef: build/rbf_slice/views/rbf_slice.slow.lib
+endif
+views:
+	$(MAKE) BLOCK=rbf_slice build/rbf_slice/views/rbf_slice.slow.lib
+
+floorplan: $(BUILD)/2_floorplan.odb
+pdn: $(BUILD)/3_pdn.odb
+place: $(BUILD)/4_place.odb
+cts: $(BUILD)/5_cts.odb
+route: $(BUILD)/6_route.odb
+
+# Picture of the placed block: make image BLOCK=... [IMAGE_STAGE=4_place] [IMAGE_AREA="x0 y0 x1 y1"]
+IMAGE_STAGE ?= 4_place
+IMAGE_AREA ?=
+IMAGE_WIDTH ?= 1200
+IMAGE_POWER ?= 0
+IMAGE_FILE ?= runs/$(BLOCK).$(IMAGE_STAGE).png
+image:
+	@mkdir -p $(dir $(IMAGE_FILE))
+	IMAGE_DEF=$(BUILD)/$(IMAGE_STAGE).def IMAGE_FILE=$(IMAGE_FILE) IMAGE_AREA="$(IMAGE_AREA)" \
+	  IMAGE_WIDTH=$(IMAGE_WIDTH) IMAGE_POWER=$(IMAGE_POWER) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/image.tcl > $(BUILD)/logs/image.log 2>&1
+	@echo "wrote $(IMAGE_FILE)"
+
+# Any layout script with the flow's settings: make pnr-script SCRIPT=file.tcl
+pnr-script:
+	@mkdir -p $(BUILD)/logs
+	$(call PNR_RUN,$(SCRIPT),$(BUILD)/logs/script.log)
+
+# Our own floorplan and scan checks on the placed block
+CHECK_LEFS = $(TECH_LEF) $(STD_LEF_FILES) $(MACRO_LEF_FILES) $(BLOCK_LEF_FILES)
+CHECK_STAGE ?= 4_place
+floorplan-check: $(BUILD)/$(CHECK_STAGE).odb
+	@printf 'MAX_ROUTING_LAYER=%s\nMIN_ROUTING_LAYER=%s\n' $(MAX_ROUTING_LAYER) $(MIN_ROUTING_LAYER) > $(BUILD)/settings.txt
+	python3 tests/floorplan_check.py $(BLOCK) $(BUILD)/$(CHECK_STAGE).def --floorplan-def $(BUILD)/2_floorplan.def \
+	  --chains $(BUILD)/scan_chains.txt --settings $(BUILD)/settings.txt --lef $(CHECK_LEFS)
+
+# The check must fail on a bad layout: one macro turned to R180 (S) and the
+# clock pin moved to the west edge, in copies under build/
+NEGATIVE_MACRO := $(if $(filter rbf_slice,$(BLOCK)),fakeram_256x128,rbf_slice)
+floorplan-check-negative: $(BUILD)/4_place.odb
+	@printf 'MAX_ROUTING_LAYER=%s\nMIN_ROUTING_LAYER=%s\n' $(MAX_ROUTING_LAYER) $(MIN_ROUTING_LAYER) > $(BUILD)/settings.txt
+	sed -E '0,/($(NEGATIVE_MACRO) \+ (FIRM|FIXED|PLACED) \( [0-9]+ [0-9]+ \)) (N|FN)/s//\1 S/' $(BUILD)/4_place.def > $(BUILD)/negative_macro.def
+	sed -E '/^ *- clk \+ NET clk/,/;/s/(PLACED|FIXED) \( [0-9]+ ([0-9]+) \)/\1 ( 0 \2 )/' $(BUILD)/4_place.def > $(BUILD)/negative_pin.def
+	@for bad in macro pin; do \
+	  if python3 tests/floorplan_check.py $(BLOCK) $(BUILD)/negative_$$bad.def --chains $(BUILD)/scan_chains.txt \
+	      --settings $(BUILD)/settings.txt --lef $(CHECK_LEFS) > $(BUILD)/negative_$$bad.log; then \
+	    echo "floorplan check passed a bad $$bad"; exit 1; \
+	  fi; \
+	  grep FAIL $(BUILD)/negative_$$bad.log; \
+	done
+	@echo "floorplan check failed on both bad inputs, as it must"

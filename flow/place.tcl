@@ -1,0 +1,32 @@
+# Placement and scan stitching
+
+source flow/common.tcl
+source flow/scan.tcl
+source flow/$block.tcl
+
+load_stage 3_pdn
+
+# A first placement with the pins where the floorplan left them, then the
+# pins by connectivity inside their edge intervals
+global_placement -skip_io -density $place_density
+place_block_pins
+
+global_placement -timing_driven -routability_driven -density $place_density
+
+stitch_scan_chains $scan_chains $build/scan_chains.txt
+global_placement -incremental -timing_driven -density $place_density
+
+estimate_parasitics -placement
+repair_design
+run_hook after_repair_design
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+run_hook after_place
+save_stage 4_place
+stage_report 4_place

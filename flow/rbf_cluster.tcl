@@ -1,0 +1,189 @@
+# rbf_cluster settings
+
+set site asap7sc7p5t
+set slice_master rbf_slice
+set slice_count 8
+
+# West strip for the fill port registers, spine for ingress, transport and
+# crossbar, channels between slices, and margins at the south and north. The
+# channel and the margin are whole rows (0.27 um), as is the slice, so that
+# every slice lands on the row grid and the channels stay under 12 um.
+set strip_width 20.0
+set spine_width 64.0
+set slice_channel 11.88
+set margin 10.26
+
+# Rows stop this far from a slice
+set macro_halo 1.0
+
+proc slice_size {} {
+  set master [[ord::get_db] findMaster $::slice_master]
+  list [microns [$master getWidth]] [microns [$master getHeight]]
+}
+
+proc slice_origin {index} {
+  lassign [slice_size] - height
+  list $::strip_width [expr {$::margin + $index * ($height + $::slice_channel)}]
+}
+
+proc block_floorplan {} {
+  lassign [slice_size] slice_width slice_height
+  set width [snap [expr {$::strip_width + $slice_width + $::spine_width}] 0.054]
+  set height [expr {2 * $::margin + $::slice_count * $slice_height + ($::slice_count - 1) * $::slice_channel}]
+  set height [expr {ceil($height / 0.54) * 0.54}]
+  puts [format "floorplan: slice %.2f x %.2f um, die %.2f x %.2f um" $slice_width $slice_height $width $height]
+  initialize_floorplan -site $::site -die_area "0 0 $width $height" -core_area "0 0 $width $height"
+  source $::platform/openRoad/make_tracks.tcl
+  set_layers
+}
+
+# Slices in one column, all R0, u_slice_0 at the bottom
+proc place_block_macros {} {
+  set names {}
+  foreach inst [macros] {
+    if {[[$inst getMaster] getName] eq $::slice_master} {
+      lappend names [$inst getName]
+    }
+  }
+  set names [lsort -dictionary $names]
+  if {[llength $names] != $::slice_count} {
+    error "expected $::slice_count $::slice_master, found [llength $names]"
+  }
+  foreach name $names index [lsort -integer [lmap name $names {regsub {.*_} $name {}}]] {
+    place_macro -macro_name $name -location [slice_origin $index] -orientation R0
+  }
+  foreach inst [macros] {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+proc block_pin_groups {} {
+  set core [[ord::get_db_block] getCoreArea]
+  set width [microns [$core dx]]
+  set height [microns [$core dy]]
+  lassign [slice_size] - slice_height
+  set middle [expr {$height / 2}]
+
+  # Each fill port enters on the west beside its slice's logic band
+  for {set index 0} {$index < $::slice_count} {incr index} {
+    lassign [slice_origin $index] - y
+    set_io_pin_constraint -pin_names [get_ports fill${index}*] \
+      -region "left:[expr {$y + 0.6 * $slice_height}]-[expr {$y + $slice_height - 1}]"
+  }
+
+  # Write channels and the context port leave east, beside the crossbar
+  set_io_pin_constraint -pin_names [get_ports {wch* ctx_*}] \
+    -region "right:[expr {$middle - 250}]-[expr {$middle + 250}]"
+
+  # Register port, its clock and reset, and test on the north
+  set_io_pin_constraint -pin_names [get_ports {csr_* reg_clk reg_rst_n test_*}] \
+    -region "top:1-[expr {$width - 1}]"
+
+  # Core clock and reset at the middle of the east edge
+  place_pin -pin_name clk -layer M4 -location [list $width $middle] -force_to_die_boundary
+  place_pin -pin_name rst_n -layer M4 -location [list $width [expr {$middle + 1.2}]] -force_to_die_boundary
+}
+
+proc place_block_pins {} {
+  block_pin_groups
+  place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 0.144
+}
+
+# Power grid: rails, M5 and M6 straps where the top's own cells stand, M7
+# straps over the whole die that land on the slices' M6 pins, and M8 and M9
+# straps fed by the bumps
+proc block_power_grid {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+  set_voltage_domain -name CORE -power VDD -ground VSS
+
+  define_pdn_grid -name core -voltage_domains CORE
+  add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+  add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M5}
+  add_pdn_connect -grid core -layers {M5 M6}
+  # V6 cuts at the default pitch break the spacing rule of the deck
+  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+  add_pdn_connect -grid core -layers {M7 M8}
+  # V8 cuts at the default pitch break the deck
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+  define_pdn_grid -name slices -voltage_domains CORE -macro -cells $::slice_master \
+    -orient R0 -halo [lrepeat 4 $::macro_halo]
+  add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+  # The bumps feed the grid, so the die edge gets no supply pins
+  pdngen -dont_add_pins
+}
+set power_pins 0
+
+# Scan: four chains on clk (32 to 35) and one on reg_clk (36); the slices'
+# chains 0 to 31 run through their own ports
+set scan_chains {{clk 4 32} {reg_clk 1 36}}
+
+# Placement
+set place_density 0.50
+
+# Bumps at a 50 um pitch both ways, VDD and VSS in a checkerboard. Each bump
+# is modelled as the M9 straps of its net under a 20 x 20 um pad, given as
+# points 2 um apart along them, for the IR check's power sources.
+set bump_pitch 50.0
+set bump_pad 20.0
+
+proc write_power_sources {file} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set half [expr {$::bump_pad / 2}]
+  set points {VDD {} VSS {}}
+  set bumps 0
+  for {set column 0} {$::bump_pitch * ($column + 0.5) < [microns [$die xMax]]} {incr column} {
+    for {set row 0} {$::bump_pitch * ($row + 0.5) < [microns [$die yMax]]} {incr row} {
+      set x [expr {$::bump_pitch * ($column + 0.5)}]
+      set y [expr {$::bump_pitch * ($row + 0.5)}]
+      set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
+      incr bumps
+      foreach swire [[$block findNet $net] getSWires] {
+        foreach sbox [$swire getWires] {
+          if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M9"} {
+            continue
+          }
+          set strap_x [microns [expr {([$sbox xMin] + [$sbox xMax]) / 2}]]
+          if {abs($strap_x - $x) > $half} {
+            continue
+          }
+          for {set point [expr {$y - $half}]} {$point <= $y + $half} {set point [expr {$point + 2.0}]} {
+            if {$point >= [microns [$sbox yMin]] && $point <= [microns [$sbox yMax]]} {
+              dict lappend points $net [format {["M9", %.3f, %.3f]} $strap_x $point]
+            }
+          }
+        }
+      }
+    }
+  }
+  set out [open $file w]
+  puts $out "# $bumps bumps at $::bump_pitch um, pads of $::bump_pad um, VDD at the south-west corner"
+  puts $out "\[power\]"
+  foreach net {VDD VSS} {
+    puts $out "sources.$net = \[[join [dict get $points $net] {, }]\]"
+  }
+  close $out
+  puts "power: $bumps bumps, [llength [dict get $points VDD]] VDD and [llength [dict get $points VSS]] VSS source points"
+}
+
+# Clock tree: one tree for the top's registers and the eight slice clock
+# pins, which it balances against each slice's insertion delay from its view
+set cts_root_buffer BUFx12f_ASAP7_75t_R
+set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+# Skew target across the cluster, the slices' own trees included
+set cts_max_skew 120
+set hold_margin 3
+
+# Routing: a quarter of each layer's tracks is kept back for the router
+set route_adjustment 0.25

@@ -1,0 +1,172 @@
+# Scan flop swap and stitching
+
+# DFFHQNxN becomes SDFHxN of the same Vt. Both store D on QN inverted, so
+# the function with SE low is unchanged. Flops without a scan twin (the
+# reset synchronizers' DFFASRHQN) stay as they are.
+proc scan_twin {master_name} {
+  if {[regexp {^DFFHQNx([0-9]+)_ASAP7_75t_(\w+)$} $master_name -> drive vt]} {
+    return SDFHx${drive}_ASAP7_75t_$vt
+  }
+  return ""
+}
+
+proc swap_scan_flops {scan_enable} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set enable_net [[$block findBTerm $scan_enable] getNet]
+  set count 0
+  foreach inst [$block getInsts] {
+    set twin [scan_twin [[$inst getMaster] getName]]
+    if {$twin eq ""} {
+      continue
+    }
+    set master [$db findMaster $twin]
+    set name [$inst getName]
+    set nets {}
+    foreach pin {D CLK QN} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set inst [odb::dbInst_create $block $master $name]
+    dict for {pin net} $nets {
+      if {$net ne "NULL"} {
+        [$inst findITerm $pin] connect $net
+      }
+    }
+    [$inst findITerm SE] connect $enable_net
+    incr count
+  }
+  puts "scan: $count flops swapped to scan flops"
+  return $count
+}
+
+# A flop that samples another clock domain or an asynchronous input: the
+# first stage of every synchronizer
+proc synchronizer_first_stage {name} {
+  regexp {stage1_q} $name
+}
+
+# The clock that reaches a flop, by name
+proc flop_clock {inst} {
+  set clocks [get_property [get_pins [$inst getName]/CLK] clocks]
+  if {[llength $clocks] != 1} {
+    return ""
+  }
+  get_name [lindex $clocks 0]
+}
+
+# Serpentine order over bands of the given height: west to east in even
+# bands, east to west in odd ones
+proc serpentine {insts band} {
+  set keyed {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set row [expr {int([microns $y] / $band)}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $key $inst]
+  }
+  lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}
+}
+
+# chains: list of {clock count first_index}; scan_in and scan_out ports are
+# test_scan_in[first_index + k] and test_scan_out[first_index + k]
+proc stitch_scan_chains {chains list_file {band 10.0}} {
+  set block [ord::get_db_block]
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      dict lappend flops [flop_clock $inst] $inst
+    }
+  }
+  if {[dict exists $flops ""]} {
+    error "scan: [llength [dict get $flops {}]] scan flops have no single clock"
+  }
+
+  set out [open $list_file w]
+  puts $out "# chain clock length scan_in scan_out first last"
+  foreach chain $chains {
+    lassign $chain clock count first_index
+    if {![dict exists $flops $clock]} {
+      error "scan: no scan flops on clock $clock"
+    }
+    set ordered [serpentine [dict get $flops $clock] $band]
+    set total [llength $ordered]
+    for {set k 0} {$k < $count} {incr k} {
+      set from [expr {$k * $total / $count}]
+      set to [expr {($k + 1) * $total / $count - 1}]
+      set members [lrange $ordered $from $to]
+      # A chain must not end on a synchronizer's first stage
+      set last [expr {[llength $members] - 1}]
+      while {$last > 0 && [synchronizer_first_stage [[lindex $members $last] getName]]} {
+        set members [linsert [lreplace $members $last $last] 0 [lindex $members $last]]
+      }
+      set index [expr {$first_index + $k}]
+      connect_chain $members "test_scan_in\[$index\]" "test_scan_out\[$index\]"
+      puts $out [format "%d %s %d %s %s %s %s" $index $clock [llength $members] \
+        "test_scan_in\[$index\]" "test_scan_out\[$index\]" \
+        [[lindex $members 0] getName] [[lindex $members end] getName]]
+      foreach inst $members {
+        puts $out "  [$inst getName]"
+      }
+    }
+  }
+  close $out
+}
+
+proc connect_chain {members scan_in scan_out} {
+  set block [ord::get_db_block]
+  set net [port_net $scan_in]
+  foreach inst $members {
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $net
+    set net [[$inst findITerm QN] getNet]
+  }
+  drive_output_port $scan_out $net
+}
+
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan: no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "${name}_net"]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# The RTL ties the scan outputs low: the tie cell (and a port buffer behind
+# it) goes once nothing else reads it, and the port moves onto the last
+# flop's output net
+proc drive_output_port {name net} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  set old [$bterm getNet]
+  $bterm disconnect
+  while {$old ne "NULL" && [llength [$old getITerms]] + [llength [$old getBTerms]] <= 1} {
+    set driver [lindex [$old getITerms] 0]
+    if {$driver eq ""} {
+      odb::dbNet_destroy $old
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match TIE* $master]} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $old
+      break
+    } elseif {[string match BUF* $master]} {
+      set input [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $old
+      set old $input
+    } else {
+      error "scan: $name is driven by [$inst getName] ($master), not by a tie cell"
+    }
+  }
+  $bterm connect $net
+}
