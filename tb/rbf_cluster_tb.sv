@@ -148,7 +148,7 @@ module rbf_cluster_tb;
     $display("note cycle %0d: %s", cycle, message);
   endfunction
 
-  // Helpers that give up raise stop_requested, and one process ends the run.
+  // Tasks that give up raise stop_requested, and one process ends the run.
   bit stop_requested = 1'b0;
 
   task automatic stop_run();
@@ -311,7 +311,7 @@ module rbf_cluster_tb;
     end
   end
 
-  // Model helpers
+  // Model functions
 
   function automatic logic [15:0] tag_of(int slice, int number);
     return {13'(number), 3'(slice)};
@@ -1008,7 +1008,7 @@ module rbf_cluster_tb;
     if (value[0] !== 1'b0) fail($sformatf("BIST of slice %0d still busy after %0d cycles", slice, limit_cycles));
   endtask
 
-  // Test helpers
+  // Test tasks
 
   task automatic tick(int count = 1);
     repeat (count) @(negedge clk);
