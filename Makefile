@@ -179,3 +179,11 @@ floorplan-check-negative: $(BUILD)/4_place.odb
 	  grep FAIL $(BUILD)/negative_$$bad.log; \
 	done
 	@echo "floorplan check failed on both bad inputs, as it must"
+
+# Protocol models, outside CI
+model:
+	$(MAKE) -C model model
+
+.PHONY: model
+
+include ci.mk
