@@ -183,6 +183,7 @@ set cts_root_buffer BUFx12f_ASAP7_75t_R
 set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 # Skew target across the cluster, the slices' own trees included
 set cts_max_skew 120
+# Hold margin as in the slice
 set hold_margin 3
 
 # Routing: a quarter of each layer's tracks is kept back for the router

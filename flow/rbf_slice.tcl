@@ -159,8 +159,9 @@ set cts_root_buffer BUFx12f_ASAP7_75t_R
 set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 # Skew target of the slice tree, spread among the SRAMs
 set cts_max_skew 60
-# The SRAM inputs need some 50 ps of hold at the fast corner; the margin
-# covers the spread between this estimate and extraction
+# Hold is repaired to 3 ps above zero at both corners, a small allowance for
+# the gap between estimated and extracted wires; every ps more costs
+# thousands of buffers on the scan links
 set hold_margin 3
 
 # Routing: a quarter of each layer's tracks is kept back for the router

@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Holds a placed block and its flow settings to the floorplan and scan targets.
-
-usage: floorplan_check.py BLOCK DEF [--floorplan-def DEF] [--chains FILE]
-                          [--settings FILE] --lef LEF...
-Exits 1 on any failed check, 2 on an input that can't be read.
-"""
+"""Floorplan and scan checks of a placed block against its targets."""
 
 import argparse
 import re
@@ -237,8 +232,7 @@ def check_macros(block, targets, design, sizes, failures):
         slices = sorted([b for b in boxes if b[1] == "rbf_slice"], key=lambda b: b[3])
         failures.check(len(slices) == targets["slices"], f"{len(slices)} slices placed")
         failures.check(len({round(b[2], 3) for b in slices}) == 1, "slices in one column")
-        failures.check(bool(slices) and re.sub(r"\\", "", slices[0][0]).endswith("u_slice_0")
-                       or "slice_0" in slices[0][0], "u_slice_0 at the bottom")
+        failures.check(bool(slices) and slices[0][0] == "u_slice_0", "u_slice_0 at the bottom")
         gaps = [upper[3] - lower[5] for lower, upper in zip(slices, slices[1:])]
         failures.check(all(0 <= gap <= targets["slice_channel_max"] + 1e-3 for gap in gaps),
                        "channels between slices at most "
