@@ -1,0 +1,56 @@
+Runs
+====
+
+Each row is one stage of a run, with the commit that it ran on. Slack is in
+ps, with the flow's own estimate of wires up to global routing. Up to
+placement the flow loads only the SS corner, so hold is read at SS with ideal
+clocks there; from the clock tree on, hold is the worst of SS and FF. Area
+counts standard cells, and utilization is over the core with the macros.
+Synthesis slack is before any repair, with ideal clocks. Every row of commit
+9035d74 comes from one ``make ci`` run.
+
+=======  =======  =========  ======  ========  ====  ========  ===  ===============
+Commit   Level    Stage      WNS     TNS       Hold  Overflow  DRC  Area um2 (util)
+=======  =======  =========  ======  ========  ====  ========  ===  ===============
+9035d74  slice    synth      -167.8  -173,847  n/a   n/a       n/a  18,165
+9035d74  slice    floorplan  -236.4  -245,003  -7.1  n/a       n/a  7,508 (63.1%)
+9035d74  slice    place      +31.3   0         -6.9  n/a       n/a  7,895 (64.4%)
+9035d74  slice    cts        +6.6    0         +6.8  n/a       n/a  8,592 (66.6%)
+9035d74  slice    groute     -64.3   -388      +6.5  13,663    n/a  8,783 (67.2%)
+9035d74  slice    route      n/a     n/a       n/a   n/a       85   n/a
+9035d74  cluster  synth      -518.3  -6,826    n/a   n/a       n/a  n/a
+9035d74  cluster  floorplan  -484.9  -3,879    -7.1  n/a       n/a  6,324 (67.7%)
+9035d74  cluster  place      +29.4   0         -5.5  n/a       n/a  7,716 (68.0%)
+=======  =======  =========  ======  ========  ====  ========  ===  ===============
+
+The cluster's utilization counts the eight slices as macros. Its synthesis
+area (160,467 um2) includes them.
+
+Records
+-------
+
+==========================  ==================================================================
+Record                      Decision
+==========================  ==================================================================
+`bench-rate.rst`_           Record beats ahead of the next bank's data, early room release;
+                            rate 266 to 200 (goal 200)
+`reset-xcheck.rst`_         Write-channel strobes reset to zero
+`protocol-models.rst`_      Three unsound ordering rules replaced; counterexamples in ``split``
+`synthesis-lanes.rst`_      Eight lanes kept, though four come nearer 38,000 cells
+`slice-placement.rst`_      Slice placed at full size within the target; tree and route open
+`cluster-placement.rst`_    Cluster placed at full size; the top's tree and route open
+==========================  ==================================================================
+
+.. _bench-rate.rst: bench-rate.rst
+.. _reset-xcheck.rst: reset-xcheck.rst
+.. _protocol-models.rst: protocol-models.rst
+.. _synthesis-lanes.rst: synthesis-lanes.rst
+.. _slice-placement.rst: slice-placement.rst
+.. _cluster-placement.rst: cluster-placement.rst
+
+Pictures
+--------
+
+``rbf_slice.4_place.png`` and ``rbf_cluster.4_place.png`` are drawn from the
+placed DEFs of the run above by ``make image BLOCK=... IMAGE_WIDTH=600`` (400
+for the cluster), which runs ``flow/image.tcl``.
