@@ -121,8 +121,10 @@ beat while it has no credit, and beats then wait inside the slices; nothing is
 dropped. A receiver may return credits in any cycle after the beat, including
 the next one.
 
-Channel ``N`` carries the data beats of every line with ``index[1:0]`` = ``N``
-and the record beats that those lines' flushes produce. Beats of one line keep
+Every beat goes on the channel given by bits 7:6 of its own address, so that a
+memory interleaved by address finds it there. Channel ``N`` therefore carries
+the data beats of every line with ``index[1:0]`` = ``N`` and the record beats
+of every group whose bank has ``bank[3:2]`` = ``N``. Beats of one line keep
 their order (half 0 before half 1). The order between lines, and between a
 line and record beats, is free.
 
@@ -188,8 +190,8 @@ flushed keep their earlier value in DRAM. Other data bits are 0.
 Each line's record is sent once per flush. A group's records may be split over
 several beats (the group is closed when its slice moves to other tags or
 banks), but no record is sent twice and none is lost. A record beat goes on the
-write channel of the line whose completion closed the group, which need not be
-the group's own bank's channel.
+write channel of its own address, ``bank[3:2]``, which is in general not the
+channel of the lines whose records it carries.
 
 Example: color line tag 0x0100, index 0x29 is flushed in format delta4. Its
 record 0x82 is written to byte ``{META_BASE[31:25], 0, 0x0100, 0x9, 0x2}``. Its

@@ -228,7 +228,6 @@ module rbf_cluster_tb;
   bit entry_record [$];
   int entry_index [logic [24:0]];
   int entries_complete = 0;
-  bit [3:0] slice_channels [SLICES];
   int flush_channel_beats [CHANNELS];
 
   // results of the last flush
@@ -294,7 +293,6 @@ module rbf_cluster_tb;
       gen_tag_first[s] = 1;
       gen_tag_count[s] = 1;
       gen_format[s] = -1;
-      slice_channels[s] = '0;
       slice_lines[s] = 0;
       slice_first_beat[s] = -1;
       slice_last_beat[s] = -1;
@@ -568,7 +566,6 @@ module rbf_cluster_tb;
     if (first_command_since_marker < 0) first_command_since_marker = cycle;
     clear_entries();
     for (int s = 0; s < SLICES; s++) begin
-      slice_channels[s] = '0;
       slice_lines[s] = 0;
       slice_first_beat[s] = -1;
       slice_last_beat[s] = -1;
@@ -590,7 +587,6 @@ module rbf_cluster_tb;
             entry_wait_half1.push_back(1'b0);
             entry_beats.push_back(0);
             entry_record.push_back(1'b0);
-            slice_channels[s][i % 4] = 1'b1;
             slice_lines[s]++;
             model_dirty[s][c][i] = 1'b0;
           end
@@ -703,8 +699,6 @@ module rbf_cluster_tb;
     logic [7:0] expected;
     logic high;
     int e;
-    int owner;
-    owner = -1;
     flush_record_beats++;
     if (address[31:25] !== flush_meta || address[4:0] !== 5'd0) begin
       fail($sformatf("channel %0d record beat with address %h outside META_BASE %h", ch, address,
@@ -729,7 +723,6 @@ module rbf_cluster_tb;
         continue;
       end
       e = entry_index[key];
-      owner = entry_line[e].slice;
       if (entry_record[e]) begin
         fail($sformatf("record of line %0d/%h tag %h sent twice", address[24], index, address[23:8]));
         continue;
@@ -748,9 +741,7 @@ module rbf_cluster_tb;
       entry_record[e] = 1'b1;
       note_complete(e);
     end
-    if (owner >= 0 && !slice_channels[owner][ch]) begin
-      fail($sformatf("record beat at %h on channel %0d, where slice %0d flushes no line", address, ch, owner));
-    end
+    if (address[7:6] != 2'(ch)) fail($sformatf("record beat at %h sent on channel %0d", address, ch));
   endtask
 
   task automatic take_beat(int ch);

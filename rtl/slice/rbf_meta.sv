@@ -4,7 +4,9 @@
 // (cache, tag, bank). A line that fits no open group takes a free group or
 // evicts the least recently used one as a record beat. A line that is the
 // last of its bank closes every open group. Record beats wait in a short
-// queue for the second write port of the egress FIFO.
+// queue for the second write port of the egress FIFO, each marked with the
+// write channel of its own address (bank bits 3:2), so that an address
+// interleaved memory finds it on the right channel.
 module rbf_meta (
   input  logic         clk,
   input  logic         rst_n,
@@ -172,7 +174,7 @@ module rbf_meta (
         queue_bank[queue_tail + source_offset[s]] <= source_bank[s];
         queue_records[queue_tail + source_offset[s]] <= source_records[s];
         queue_written[queue_tail + source_offset[s]] <= source_written[s];
-        queue_channel[queue_tail + source_offset[s]] <= line_index[1:0];
+        queue_channel[queue_tail + source_offset[s]] <= source_bank[s][3:2];
       end
     end
   end
