@@ -1,22 +1,27 @@
 // Egress FIFO, beat requests and grants
 //
-// Data beats and record beats share one FIFO with two write ports. The walker
-// reserves room for a line's worst case before its read issues, and the room
-// comes back as beats leave, once the line's format is known (a packed line
-// needs one data entry of its two) and once its record count is known. A grant
-// is used three edges after it arrives, and only for the FIFO head's channel;
-// any other grant is left unused and the top returns it. The pop is decided
-// one edge ahead, so the room counts a leaving beat one cycle early; no write
+// Data beats wait in the FIFO and record beats in the record queue of
+// rbf_meta, so a record that waits for its own channel holds up no data. The
+// walker reserves room in both for a line's worst case before its read issues,
+// and the room comes back as beats leave, once the line's format is known (a
+// packed line needs one data entry of its two) and once its record count is
+// known. A grant is used three edges after it arrives, for the FIFO head if
+// that is for the granted channel, else for the record queue head if that is;
+// any other grant is left unused and the top returns it. The pops are decided
+// one edge ahead, so the rooms count a leaving beat one cycle early; no write
 // that this room admits can land before that beat has left.
 module rbf_egress
   import rbf_pkg::LANES;
-(
+#(
+  parameter int RECORD_DEPTH = 8
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_mode,
 
-  // reservation, one edge after the pick
-  output logic [4:0]   room,
+  // reservations, one edge after the pick
+  output logic [4:0]   data_room,
+  output logic [3:0]   record_room,
 
   // read request, issued on the next edge
   input  logic         request_valid,
@@ -43,13 +48,14 @@ module rbf_egress
   input  logic         line_last,
   input  logic [1:0]   record_count,
 
-  // record beats
-  input  logic         record_valid,
-  input  logic [255:0] record_data,
-  input  logic         record_cache,
-  input  logic [15:0]  record_tag,
-  input  logic [2:0]   record_bank_high,
-  input  logic [1:0]   record_channel,
+  // record queue, as it will be after this edge's pop
+  input  logic [3:0]      record_waiting,
+  input  logic [2:0][1:0] record_channels,
+  output logic            record_pop,
+  input  logic [255:0]    record_data,
+  input  logic            record_cache,
+  input  logic [15:0]     record_tag,
+  input  logic [2:0]      record_bank_high,
 
   // busy sources
   input  logic         start_q,
@@ -60,7 +66,7 @@ module rbf_egress
 
   // flush port
   output logic [2:0]   flush_req,
-  output logic [1:0]   flush_head_channel,
+  output logic [3:0]   flush_head_mask,
   input  logic         flush_grant,
   input  logic [1:0]   flush_grant_channel,
   output logic         flush_valid,
@@ -118,87 +124,47 @@ module rbf_egress
     assign delay_busy = |delay;
   end
 
-  // write slots; a record beat was closed by a line whose first beat is already
-  // in the FIFO, so it takes slot 0, ahead of a data beat of the same cycle
-  logic         slot0_valid;
-  logic         slot1_valid;
-  logic [1:0]   slot0_channel;
-  logic [255:0] slot0_data;
-  logic [25:0]  slot0_address;
-  logic [25:0]  record_address;
-
-  assign record_address = {6'd0, record_cache, record_tag, record_bank_high};
-  assign slot0_valid = beat_valid || record_valid;
-  assign slot1_valid = beat_valid && record_valid;
-  assign slot0_channel = record_valid ? record_channel : beat_index[1:0];
-  assign slot0_data = record_valid ? record_data : beat_data;
-  assign slot0_address = record_valid ? record_address : {beat_cache, beat_tag, beat_index, beat_half};
-
   // FIFO
   logic [DEPTH-1:0][255:0] fifo_data;
   logic [DEPTH-1:0][25:0]  fifo_address;
-  logic [DEPTH-1:0]        fifo_record;
   logic [DEPTH-1:0][1:0]   fifo_channel;
   logic [DEPTH-1:0][1:0]   channel_next;
   logic [3:0]              write_pointer;
   logic [3:0]              read_pointer;
   logic [4:0]              count;
   logic [4:0]              count_next;
-  logic [1:0]              write_count;
   logic                    pop;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic write0;
-    logic write1;
+    logic write;
     logic entry_clk;
 
-    assign write0 = slot0_valid && write_pointer == 4'(i);
-    assign write1 = slot1_valid && write_pointer + 4'd1 == 4'(i);
+    assign write = beat_valid && write_pointer == 4'(i);
 
     rbf_clock_gate u_entry_gate (
       .clk(clk),
-      .enable(write0 || write1),
+      .enable(write),
       .test_mode(test_mode),
       .gated_clk(entry_clk)
     );
 
     logic [255:0] data;
     logic [25:0]  address;
-    logic         record;
     logic [1:0]   channel;
 
     always_ff @(posedge entry_clk) begin
-      if (write1) begin
-        data <= beat_data;
-        address <= {beat_cache, beat_tag, beat_index, beat_half};
-        record <= 1'b0;
-        channel <= beat_index[1:0];
-      end else begin
-        data <= slot0_data;
-        address <= slot0_address;
-        record <= record_valid;
-        channel <= slot0_channel;
-      end
+      data <= beat_data;
+      address <= {beat_cache, beat_tag, beat_index, beat_half};
+      channel <= beat_index[1:0];
     end
 
     assign fifo_data[i] = data;
     assign fifo_address[i] = address;
-    assign fifo_record[i] = record;
     assign fifo_channel[i] = channel;
-
-    always_comb begin
-      if (write1) begin
-        channel_next[i] = beat_index[1:0];
-      end else if (write0) begin
-        channel_next[i] = slot0_channel;
-      end else begin
-        channel_next[i] = fifo_channel[i];
-      end
-    end
+    assign channel_next[i] = write ? beat_index[1:0] : channel;
   end
 
-  assign write_count = {1'b0, slot0_valid} + {1'b0, slot1_valid};
-  assign count_next = count + {3'd0, write_count} - {4'd0, pop};
+  assign count_next = count + {4'd0, beat_valid} - {4'd0, pop};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -206,17 +172,19 @@ module rbf_egress
       read_pointer <= 4'd0;
       count <= 5'd0;
     end else begin
-      write_pointer <= write_pointer + {2'd0, write_count};
+      write_pointer <= write_pointer + {3'd0, beat_valid};
       read_pointer <= read_pointer + {3'd0, pop};
       count <= count_next;
     end
   end
 
-  // grants: input register, delay register, then the pop register, which
-  // looks at the head as it will be after this edge
+  // grants: input register, delay register, then the pop registers, which
+  // look at the heads as they will be after this edge. A record written on
+  // this edge is left for a later grant, which keeps the record path short.
   logic [1:0]      grant_valid;
   logic [1:0][1:0] grant_channel;
   logic            pop_next;
+  logic            record_pop_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -231,12 +199,15 @@ module rbf_egress
   end
 
   assign pop_next = grant_valid[1] && count_next != 5'd0 && channel_next[read_pointer + {3'd0, pop}] == grant_channel[1];
+  assign record_pop_next = grant_valid[1] && !pop_next && record_waiting != 4'd0 && record_channels[0] == grant_channel[1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pop <= 1'b0;
+      record_pop <= 1'b0;
     end else begin
       pop <= pop_next;
+      record_pop <= record_pop_next;
     end
   end
 
@@ -245,62 +216,68 @@ module rbf_egress
 
   rbf_clock_gate u_output_gate (
     .clk(clk),
-    .enable(pop),
+    .enable(pop || record_pop),
     .test_mode(test_mode),
     .gated_clk(output_clk)
   );
 
   // a record byte has its top bit set exactly when it is written, so record
   // strobes are not stored; data beats have every strobe set
-  logic [255:0] head_data;
-  logic [31:0]  head_strb;
-
-  assign head_data = fifo_data[read_pointer];
+  logic [31:0] record_strb;
 
   always_comb begin
     for (int b = 0; b < 32; b++) begin
-      head_strb[b] = !fifo_record[read_pointer] || head_data[8 * b + 7];
+      record_strb[b] = record_data[8 * b + 7];
     end
   end
 
   always_ff @(posedge output_clk) begin
-    flush_record <= fifo_record[read_pointer];
-    flush_addr <= {1'b0, fifo_address[read_pointer], 5'd0};
-    flush_data <= head_data;
-    flush_strb <= head_strb;
+    flush_record <= record_pop;
+    if (record_pop) begin
+      flush_addr <= {7'd0, record_cache, record_tag, record_bank_high, 5'd0};
+      flush_data <= record_data;
+      flush_strb <= record_strb;
+    end else begin
+      flush_addr <= {1'b0, fifo_address[read_pointer], 5'd0};
+      flush_data <= fifo_data[read_pointer];
+      flush_strb <= '1;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flush_valid <= 1'b0;
     end else begin
-      flush_valid <= pop;
+      flush_valid <= pop || record_pop;
     end
   end
 
-  // room = free entries, counting the pop of the next edge, minus reservations
-  logic [4:0] reserve_amount;
-  logic [4:0] release_amount;
+  // rooms = free entries, counting the pops of the next edge, minus reservations
+  logic [4:0] data_reserve;
+  logic [4:0] data_release;
+  logic [3:0] record_reserve;
+  logic [3:0] record_release;
 
   always_comb begin
-    reserve_amount = 5'd0;
+    data_reserve = request_valid ? 5'd2 : 5'd0;
+    data_release = (format_valid && format_packed) ? 5'd1 : 5'd0;
+    record_reserve = 4'd0;
     if (request_valid) begin
-      reserve_amount = request_last ? 5'd5 : 5'd3;
+      record_reserve = request_last ? 4'd3 : 4'd1;
     end
-    release_amount = 5'd0;
-    if (format_valid && format_packed) begin
-      release_amount = 5'd1;
-    end
+    record_release = 4'd0;
     if (line_valid) begin
-      release_amount = release_amount + (line_last ? 5'd3 : 5'd1) - {3'd0, record_count};
+      record_release = (line_last ? 4'd3 : 4'd1) - {2'd0, record_count};
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      room <= 5'(DEPTH);
+      data_room <= 5'(DEPTH);
+      record_room <= 4'(RECORD_DEPTH);
     end else begin
-      room <= room - reserve_amount + release_amount + {4'd0, pop_next};
+      data_room <= data_room - data_reserve + data_release + {4'd0, pop_next};
+      record_room <= record_room - record_reserve + record_release + {3'd0, record_pop_next};
     end
   end
 
@@ -313,7 +290,7 @@ module rbf_egress
       outstanding <= 6'd0;
     end else begin
       flush_req <= {1'b0, issue_count} + {2'd0, line_valid && line_raw} + {1'b0, record_count};
-      outstanding <= outstanding + {3'd0, flush_req} - {5'd0, pop};
+      outstanding <= outstanding + {3'd0, flush_req} - {5'd0, pop} - {5'd0, record_pop};
     end
   end
 
@@ -352,51 +329,64 @@ module rbf_egress
     end
   end
 
-  // Head channel as it will be after this edge, passing over the beats that
-  // the two grants already received will take, so that the top starts on
-  // the next channel while those grants are still on their way to the pop.
-  // Only beats already in the FIFO are looked at, which keeps this off the
-  // late write and pop decisions; past them the oldest line in flight is
-  // named.
+  // Head channels as they will be after this edge, passing over the beats
+  // that the two grants already received will take, so that the top starts
+  // on the next channel while those grants are still on their way to the pop.
+  // Only beats already queued are looked at, which keeps this off the late
+  // write and pop decisions; past them the oldest line in flight is named.
   logic [3:0] after_pointer;
   logic [4:0] after_count;
-  logic [1:0] after_channel0;
-  logic [1:0] after_channel1;
-  logic [1:0] after_channel2;
-  logic       first_covered;
-  logic       second_covered;
-  logic [1:0] covered;
-  logic [1:0] uncovered_channel;
+  logic [2:0][1:0] data_channels;
+  logic       data_first;
+  logic       record_first;
+  logic       data_second;
+  logic       record_second;
+  logic [1:0] data_covered;
+  logic [1:0] record_covered;
 
   assign after_pointer = read_pointer + {3'd0, pop};
   assign after_count = count - {4'd0, pop};
-  assign after_channel0 = fifo_channel[after_pointer];
-  assign after_channel1 = fifo_channel[after_pointer + 4'd1];
-  assign after_channel2 = fifo_channel[after_pointer + 4'd2];
 
-  assign first_covered = grant_valid[1] && after_count != 5'd0 && after_channel0 == grant_channel[1];
-  assign second_covered = grant_valid[0] && (first_covered ? (after_count >= 5'd2 && after_channel1 == grant_channel[0]) : (after_count != 5'd0 && after_channel0 == grant_channel[0]));
-  assign covered = {1'b0, first_covered} + {1'b0, second_covered};
+  for (genvar k = 0; k < 3; k++) begin : g_after
+    assign data_channels[k] = fifo_channel[after_pointer + 4'(k)];
+  end
+
+  // each grant takes the data head if it can, else the record head
+  assign data_first = grant_valid[1] && after_count != 5'd0 && data_channels[0] == grant_channel[1];
+  assign record_first = grant_valid[1] && !data_first && record_waiting != 4'd0 && record_channels[0] == grant_channel[1];
+  assign data_second = grant_valid[0] && (data_first ? (after_count >= 5'd2 && data_channels[1] == grant_channel[0]) : (after_count != 5'd0 && data_channels[0] == grant_channel[0]));
+  assign record_second = grant_valid[0] && !data_second && (record_first ? (record_waiting >= 4'd2 && record_channels[1] == grant_channel[0]) : (record_waiting != 4'd0 && record_channels[0] == grant_channel[0]));
+  assign data_covered = {1'b0, data_first} + {1'b0, data_second};
+  assign record_covered = {1'b0, record_first} + {1'b0, record_second};
+
+  logic       data_named;
+  logic [1:0] data_channel;
+  logic       record_named;
 
   always_comb begin
-    case (covered)
-      2'd0: uncovered_channel = after_channel0;
-      2'd1: uncovered_channel = after_channel1;
-      default: uncovered_channel = after_channel2;
-    endcase
+    data_named = 1'b1;
+    if (after_count > {3'd0, data_covered}) begin
+      data_channel = data_channels[data_covered];
+    end else if (flight_count != 4'd0) begin
+      data_channel = flight_channel[flight_head];
+    end else if (count_next != 5'd0) begin
+      data_channel = channel_next[read_pointer + {3'd0, pop}];
+    end else if (flight_count_next != 4'd0) begin
+      data_channel = flight_next[flight_head + {2'd0, flight_pop}];
+    end else begin
+      data_named = 1'b0;
+      data_channel = data_channels[0];
+    end
   end
+
+  assign record_named = record_waiting > {2'd0, record_covered};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      flush_head_channel <= 2'd0;
-    end else if (after_count > {3'd0, covered}) begin
-      flush_head_channel <= uncovered_channel;
-    end else if (flight_count != 4'd0) begin
-      flush_head_channel <= flight_channel[flight_head];
-    end else if (count_next != 5'd0) begin
-      flush_head_channel <= channel_next[read_pointer + {3'd0, pop}];
-    end else if (flight_count_next != 4'd0) begin
-      flush_head_channel <= flight_next[flight_head + {2'd0, flight_pop}];
+      flush_head_mask <= 4'd0;
+    end else begin
+      flush_head_mask <= (data_named ? 4'd1 << data_channel : 4'd0)
+                       | (record_named ? 4'd1 << record_channels[record_covered] : 4'd0);
     end
   end
 
@@ -410,6 +400,7 @@ module rbf_egress
   end
 
   assert property (@(posedge clk) disable iff (!rst_n) count_next <= 5'(DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n) !pop_next || !record_pop_next);
   assert property (@(posedge clk) disable iff (!rst_n) flight_count_next <= 4'(FLIGHT_DEPTH));
 
 endmodule

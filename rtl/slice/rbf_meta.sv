@@ -1,13 +1,14 @@
-// Metadata record groups and record beats
+// Metadata record groups and the record queue
 //
 // Two groups are open at a time, each collecting the records of one
 // (cache, tag, bank). A line that fits no open group takes a free group or
 // evicts the least recently used one as a record beat. A line that is the
-// last of its bank closes every open group. Record beats wait in a short
-// queue for the second write port of the egress FIFO, each marked with the
-// write channel of its own address (bank bits 3:2), so that an address
-// interleaved memory finds it on the right channel.
-module rbf_meta (
+// last of its bank closes every open group. Record beats wait in our own
+// queue until the egress takes the head on a grant for its channel, which is
+// bits 3:2 of the group's bank (the channel of the beat's own address).
+module rbf_meta #(
+  parameter int QUEUE_DEPTH = 8
+) (
   input  logic         clk,
   input  logic         rst_n,
 
@@ -20,19 +21,21 @@ module rbf_meta (
   input  logic         line_raw,
   input  logic         line_last,
 
-  // record beats
-  output logic [1:0]   record_count,
-  output logic         record_valid,
-  output logic [255:0] record_data,
-  output logic         record_cache,
-  output logic [15:0]  record_tag,
-  output logic [2:0]   record_bank_high,
-  output logic [1:0]   record_channel,
+  // record queue; the head leaves on the edge where record_pop is high
+  output logic [1:0]      record_count,
+  output logic [3:0]      record_waiting,
+  output logic [2:0][1:0] record_channels,
+  input  logic            record_pop,
+  output logic [255:0]    record_data,
+  output logic            record_cache,
+  output logic [15:0]     record_tag,
+  output logic [2:0]      record_bank_high,
 
-  output logic         busy
+  output logic            busy
 );
 
-  localparam int QUEUE_DEPTH = 4;
+  localparam int POINTER_BITS = $clog2(QUEUE_DEPTH);
+  localparam int COUNT_BITS = POINTER_BITS + 1;
 
   // open groups
   logic [1:0]            group_valid;
@@ -160,37 +163,42 @@ module rbf_meta (
   logic [QUEUE_DEPTH-1:0][3:0]       queue_bank;
   logic [QUEUE_DEPTH-1:0][15:0][3:0] queue_records;
   logic [QUEUE_DEPTH-1:0][15:0]      queue_written;
-  logic [QUEUE_DEPTH-1:0][1:0]       queue_channel;
-  logic [1:0]                        queue_head;
-  logic [1:0]                        queue_tail;
-  logic [2:0]                        queue_count;
-  logic                              queue_pop;
+  logic [POINTER_BITS-1:0]           queue_head;
+  logic [POINTER_BITS-1:0]           queue_tail;
+  logic [COUNT_BITS-1:0]             queue_count;
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 3; s++) begin
       if (source_valid[s]) begin
-        queue_cache[queue_tail + source_offset[s]] <= source_cache[s];
-        queue_tag[queue_tail + source_offset[s]] <= source_tag[s];
-        queue_bank[queue_tail + source_offset[s]] <= source_bank[s];
-        queue_records[queue_tail + source_offset[s]] <= source_records[s];
-        queue_written[queue_tail + source_offset[s]] <= source_written[s];
-        queue_channel[queue_tail + source_offset[s]] <= source_bank[s][3:2];
+        queue_cache[queue_tail + POINTER_BITS'(source_offset[s])] <= source_cache[s];
+        queue_tag[queue_tail + POINTER_BITS'(source_offset[s])] <= source_tag[s];
+        queue_bank[queue_tail + POINTER_BITS'(source_offset[s])] <= source_bank[s];
+        queue_records[queue_tail + POINTER_BITS'(source_offset[s])] <= source_records[s];
+        queue_written[queue_tail + POINTER_BITS'(source_offset[s])] <= source_written[s];
       end
     end
   end
 
-  assign queue_pop = queue_count != 3'd0;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_head <= 2'd0;
-      queue_tail <= 2'd0;
-      queue_count <= 3'd0;
+      queue_head <= '0;
+      queue_tail <= '0;
+      queue_count <= '0;
     end else begin
-      queue_tail <= queue_tail + record_count;
-      queue_head <= queue_head + {1'b0, queue_pop};
-      queue_count <= queue_count + {1'b0, record_count} - {2'd0, queue_pop};
+      queue_tail <= queue_tail + POINTER_BITS'(record_count);
+      queue_head <= queue_head + POINTER_BITS'(record_pop);
+      queue_count <= queue_count + COUNT_BITS'(record_count) - COUNT_BITS'(record_pop);
     end
+  end
+
+  // queue as it will be after this edge's pop, without this edge's records
+  logic [POINTER_BITS-1:0] after_head;
+
+  assign after_head = queue_head + POINTER_BITS'(record_pop);
+  assign record_waiting = 4'(queue_count - COUNT_BITS'(record_pop));
+
+  for (genvar k = 0; k < 3; k++) begin : g_channel
+    assign record_channels[k] = queue_bank[after_head + POINTER_BITS'(k)][3:2];
   end
 
   // record beat of the queue head
@@ -202,15 +210,15 @@ module rbf_meta (
     end
   end
 
-  assign record_valid = queue_pop;
   assign record_data = queue_bank[queue_head][0] ? {record_bytes, 128'd0} : {128'd0, record_bytes};
   assign record_cache = queue_cache[queue_head];
   assign record_tag = queue_tag[queue_head];
   assign record_bank_high = queue_bank[queue_head][3:1];
-  assign record_channel = queue_channel[queue_head];
 
-  assign busy = |group_valid || queue_count != 3'd0;
+  assign busy = |group_valid || queue_count != '0;
 
-  assert property (@(posedge clk) disable iff (!rst_n) {1'b0, queue_count} + {2'd0, record_count} - {3'd0, queue_pop} <= 4'(QUEUE_DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n) !record_pop || queue_count != '0);
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   5'(queue_count) + 5'(record_count) - 5'(record_pop) <= 5'(QUEUE_DEPTH));
 
 endmodule

@@ -22,7 +22,7 @@ module rbf_slice
 
   // flush beats
   output logic [2:0]   flush_req,
-  output logic [1:0]   flush_head_channel,
+  output logic [3:0]   flush_head_mask,
   input  logic         flush_grant,
   input  logic [1:0]   flush_grant_channel,
   output logic         flush_valid,
@@ -71,7 +71,8 @@ module rbf_slice
   logic        exclude_valid;
   logic [8:0]  exclude_line;
   logic        credit_return;
-  logic [4:0]  egress_room;
+  logic [4:0]  data_room;
+  logic [3:0]  record_room;
   logic        request_valid;
   logic        request_cache;
   logic [7:0]  request_index;
@@ -101,7 +102,8 @@ module rbf_slice
     .exclude_valid(exclude_valid),
     .exclude_line(exclude_line),
     .credit_return(credit_return),
-    .egress_room(egress_room),
+    .data_room(data_room),
+    .record_room(record_room),
     .bist_active(bist_active),
     .request_valid(request_valid),
     .request_cache(request_cache),
@@ -317,16 +319,21 @@ module rbf_slice
   );
 
   // metadata records
-  logic [1:0]   record_count;
-  logic         record_valid;
-  logic [255:0] record_data;
-  logic         record_cache;
-  logic [15:0]  record_tag;
-  logic [2:0]   record_bank_high;
-  logic [1:0]   record_channel;
-  logic         meta_busy;
+  localparam int RECORD_DEPTH = 8;
 
-  rbf_meta u_meta (
+  logic [1:0]      record_count;
+  logic [3:0]      record_waiting;
+  logic [2:0][1:0] record_channels;
+  logic            record_pop;
+  logic [255:0]    record_data;
+  logic            record_cache;
+  logic [15:0]     record_tag;
+  logic [2:0]      record_bank_high;
+  logic            meta_busy;
+
+  rbf_meta #(
+    .QUEUE_DEPTH(RECORD_DEPTH)
+  ) u_meta (
     .clk(clk),
     .rst_n(reset_n),
     .line_valid(line_valid),
@@ -337,21 +344,25 @@ module rbf_slice
     .line_raw(line_raw),
     .line_last(line_last),
     .record_count(record_count),
-    .record_valid(record_valid),
+    .record_waiting(record_waiting),
+    .record_channels(record_channels),
+    .record_pop(record_pop),
     .record_data(record_data),
     .record_cache(record_cache),
     .record_tag(record_tag),
     .record_bank_high(record_bank_high),
-    .record_channel(record_channel),
     .busy(meta_busy)
   );
 
   // egress
-  rbf_egress u_egress (
+  rbf_egress #(
+    .RECORD_DEPTH(RECORD_DEPTH)
+  ) u_egress (
     .clk(clk),
     .rst_n(reset_n),
     .test_mode(test_mode),
-    .room(egress_room),
+    .data_room(data_room),
+    .record_room(record_room),
     .request_valid(request_valid),
     .request_last(request_last),
     .request_channel(request_index[1:0]),
@@ -369,19 +380,20 @@ module rbf_slice
     .line_raw(line_raw),
     .line_last(line_last),
     .record_count(record_count),
-    .record_valid(record_valid),
+    .record_waiting(record_waiting),
+    .record_channels(record_channels),
+    .record_pop(record_pop),
     .record_data(record_data),
     .record_cache(record_cache),
     .record_tag(record_tag),
     .record_bank_high(record_bank_high),
-    .record_channel(record_channel),
     .start_q(start_q),
     .pending_any(pending_any),
     .line_buffer_busy(line_buffer_busy),
     .packer_busy(packer_busy),
     .meta_busy(meta_busy),
     .flush_req(flush_req),
-    .flush_head_channel(flush_head_channel),
+    .flush_head_mask(flush_head_mask),
     .flush_grant(flush_grant),
     .flush_grant_channel(flush_grant_channel),
     .flush_valid(flush_valid),

@@ -34,7 +34,8 @@ module rbf_walker
 
   // issue gating
   input  logic        credit_return,
-  input  logic [4:0]  egress_room,
+  input  logic [4:0]  data_room,
+  input  logic [3:0]  record_room,
   input  logic        bist_active,
 
   // read request
@@ -138,27 +139,16 @@ module rbf_walker
     end
   end
 
-  // issue permission; the room does not yet hold the reservation of last cycle's pick
-  logic [4:0] room_left;
+  // issue permission; the rooms do not yet hold the reservations of last cycle's pick
+  logic [4:0] data_left;
+  logic [3:0] record_left;
   logic       room_ok;
-  logic       last_hold;
   logic       pick;
 
-  assign room_left = egress_room - (request_valid ? (request_last ? 5'd5 : 5'd3) : 5'd0);
-  assign room_ok = bank_last ? (room_left >= 5'd5) : (room_left >= 5'd3);
-  assign pick = bank_pickable && credits != 2'd0 && room_ok && !fill_block && !bist_active && !last_hold;
-
-  // The last line of a bank closes up to three record groups, whose beats
-  // reach the egress FIFO one a cycle. One cycle without a read after it
-  // keeps the next bank's first beat behind them, so the FIFO head changes
-  // channel once at a slot change instead of three times.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      last_hold <= 1'b0;
-    end else begin
-      last_hold <= request_valid && request_last;
-    end
-  end
+  assign data_left = data_room - (request_valid ? 5'd2 : 5'd0);
+  assign record_left = record_room - (request_valid ? (request_last ? 4'd3 : 4'd1) : 4'd0);
+  assign room_ok = data_left >= 5'd2 && record_left >= (bank_last ? 4'd3 : 4'd1);
+  assign pick = bank_pickable && credits != 2'd0 && room_ok && !fill_block && !bist_active;
 
   // read request register
   always_ff @(posedge clk) begin

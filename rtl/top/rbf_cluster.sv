@@ -181,7 +181,7 @@ module rbf_cluster
   logic [SLICES-1:0][3:0]                slice_slot_done_bank;
   logic [SLICES-1:0][15:0]               slice_slot_pending;
   logic [SLICES-1:0][2:0]                slice_flush_req;
-  logic [SLICES-1:0][1:0]                slice_flush_head_channel;
+  logic [SLICES-1:0][CHANNELS-1:0]       slice_flush_head_mask;
   logic [SLICES-1:0]                     slice_flush_grant;
   logic [SLICES-1:0][1:0]                slice_flush_grant_channel;
   logic [SLICES-1:0]                     slice_flush_valid;
@@ -302,7 +302,7 @@ module rbf_cluster
     .flush_data(slice_flush_data),
     .flush_strb(slice_flush_strb),
     .flush_req(slice_flush_req),
-    .flush_head_channel(slice_flush_head_channel),
+    .flush_head_mask(slice_flush_head_mask),
     .flush_busy(slice_flush_busy),
     .flush_grant(slice_flush_grant),
     .flush_grant_channel(slice_flush_grant_channel),
@@ -356,7 +356,7 @@ module rbf_cluster
     .slot_done_bank(slice_slot_done_bank[0]),
     .slot_pending(slice_slot_pending[0]),
     .flush_req(slice_flush_req[0]),
-    .flush_head_channel(slice_flush_head_channel[0]),
+    .flush_head_mask(slice_flush_head_mask[0]),
     .flush_grant(slice_flush_grant[0]),
     .flush_grant_channel(slice_flush_grant_channel[0]),
     .flush_valid(slice_flush_valid[0]),
@@ -391,7 +391,7 @@ module rbf_cluster
     .slot_done_bank(slice_slot_done_bank[1]),
     .slot_pending(slice_slot_pending[1]),
     .flush_req(slice_flush_req[1]),
-    .flush_head_channel(slice_flush_head_channel[1]),
+    .flush_head_mask(slice_flush_head_mask[1]),
     .flush_grant(slice_flush_grant[1]),
     .flush_grant_channel(slice_flush_grant_channel[1]),
     .flush_valid(slice_flush_valid[1]),
@@ -426,7 +426,7 @@ module rbf_cluster
     .slot_done_bank(slice_slot_done_bank[2]),
     .slot_pending(slice_slot_pending[2]),
     .flush_req(slice_flush_req[2]),
-    .flush_head_channel(slice_flush_head_channel[2]),
+    .flush_head_mask(slice_flush_head_mask[2]),
     .flush_grant(slice_flush_grant[2]),
     .flush_grant_channel(slice_flush_grant_channel[2]),
     .flush_valid(slice_flush_valid[2]),
@@ -461,7 +461,7 @@ module rbf_cluster
     .slot_done_bank(slice_slot_done_bank[3]),
     .slot_pending(slice_slot_pending[3]),
     .flush_req(slice_flush_req[3]),
-    .flush_head_channel(slice_flush_head_channel[3]),
+    .flush_head_mask(slice_flush_head_mask[3]),
     .flush_grant(slice_flush_grant[3]),
     .flush_grant_channel(slice_flush_grant_channel[3]),
     .flush_valid(slice_flush_valid[3]),
@@ -496,7 +496,7 @@ module rbf_cluster
     .slot_done_bank(slice_slot_done_bank[4]),
     .slot_pending(slice_slot_pending[4]),
     .flush_req(slice_flush_req[4]),
-    .flush_head_channel(slice_flush_head_channel[4]),
+    .flush_head_mask(slice_flush_head_mask[4]),
     .flush_grant(slice_flush_grant[4]),
     .flush_grant_channel(slice_flush_grant_channel[4]),
     .flush_valid(slice_flush_valid[4]),
@@ -531,7 +531,7 @@ module rbf_cluster
     .slot_done_bank(slice_slot_done_bank[5]),
     .slot_pending(slice_slot_pending[5]),
     .flush_req(slice_flush_req[5]),
-    .flush_head_channel(slice_flush_head_channel[5]),
+    .flush_head_mask(slice_flush_head_mask[5]),
     .flush_grant(slice_flush_grant[5]),
     .flush_grant_channel(slice_flush_grant_channel[5]),
     .flush_valid(slice_flush_valid[5]),
@@ -566,7 +566,7 @@ module rbf_cluster
     .slot_done_bank(slice_slot_done_bank[6]),
     .slot_pending(slice_slot_pending[6]),
     .flush_req(slice_flush_req[6]),
-    .flush_head_channel(slice_flush_head_channel[6]),
+    .flush_head_mask(slice_flush_head_mask[6]),
     .flush_grant(slice_flush_grant[6]),
     .flush_grant_channel(slice_flush_grant_channel[6]),
     .flush_valid(slice_flush_valid[6]),
@@ -601,7 +601,7 @@ module rbf_cluster
     .slot_done_bank(slice_slot_done_bank[7]),
     .slot_pending(slice_slot_pending[7]),
     .flush_req(slice_flush_req[7]),
-    .flush_head_channel(slice_flush_head_channel[7]),
+    .flush_head_mask(slice_flush_head_mask[7]),
     .flush_grant(slice_flush_grant[7]),
     .flush_grant_channel(slice_flush_grant_channel[7]),
     .flush_valid(slice_flush_valid[7]),

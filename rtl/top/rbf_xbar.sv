@@ -1,8 +1,10 @@
 // Write channel crossbar
 //
 // Each slice asks for one grant per beat. For every channel we grant, round
-// robin, one slice whose oldest beat is for that channel, while the channel
-// holds a credit. A grant issued on edge g comes back as a beat on edge g+8,
+// robin, one slice whose oldest data beat or oldest record beat is for that
+// channel, while the channel holds a credit. A slice can be picked by two
+// channels at once and keeps one of the two grants, alternating between the
+// lower and the higher channel. A grant issued on edge g comes back as a beat on edge g+8,
 // when the crossbar register takes it from the slice named by the channel's
 // schedule, and leaves on the write channel on edge g+9. A scheduled slice
 // that sends nothing returns the grant, so its credit and its request count
@@ -21,7 +23,7 @@ module rbf_xbar
   input  logic [SLICES-1:0][BEAT_BITS-1:0]    flush_data,
   input  logic [SLICES-1:0][STRB_BITS-1:0]    flush_strb,
   input  logic [SLICES-1:0][2:0]              flush_req,
-  input  logic [SLICES-1:0][1:0]              flush_head_channel,
+  input  logic [SLICES-1:0][CHANNELS-1:0]     flush_head_mask,
   input  logic [SLICES-1:0]                   flush_busy,
   output logic [SLICES-1:0]                   flush_grant,
   output logic [SLICES-1:0][1:0]              flush_grant_channel,
@@ -101,7 +103,7 @@ module rbf_xbar
         ingress_valid[s] <= flush_valid[s];
         ingress_count[s] <= flush_req[s];
         ingress_request[s] <= |flush_req[s];
-        ingress_head[s] <= CHANNELS'(1) << flush_head_channel[s];
+        ingress_head[s] <= flush_head_mask[s];
         ingress_busy[s] <= flush_busy[s];
         transport_valid[s] <= ingress_valid[s];
       end
@@ -174,13 +176,15 @@ module rbf_xbar
   logic [CHANNELS-1:0]                has_credit;
   logic [CHANNELS-1:0][SLICES-1:0]    candidate;
   logic [CHANNELS-1:0][SLICES-1:0]    above_last;
+  logic [CHANNELS-1:0][SLICES-1:0]    pick;
   logic [CHANNELS-1:0][SLICES-1:0]    grant;
   logic [SLICES-1:0]                  granted;
+  logic [SLICES-1:0]                  prefer_high;
+  logic [SLICES-1:0]                  double;
 
   assign eligible = has_request | ingress_request;
 
   always_comb begin
-    granted = '0;
     for (int c = 0; c < CHANNELS; c++) begin
       logic [SLICES-1:0] masked;
       logic [SLICES-1:0] pool;
@@ -189,8 +193,25 @@ module rbf_xbar
       end
       masked = candidate[c] & above_last[c];
       pool = (|masked) ? masked : candidate[c];
-      grant[c] = pool & ~(pool - SLICES'(1));
-      granted = granted | grant[c];
+      pick[c] = pool & ~(pool - SLICES'(1));
+    end
+  end
+
+  // a slice names at most two channels, so it keeps its lowest or highest pick
+  always_comb begin
+    granted = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      logic [CHANNELS-1:0] picks;
+      logic [CHANNELS-1:0] keep;
+      for (int c = 0; c < CHANNELS; c++) begin
+        picks[c] = pick[c][s];
+      end
+      keep = prefer_high[s] ? picks & ~((picks >> 1) | (picks >> 2) | (picks >> 3)) : picks & ~(picks - CHANNELS'(1));
+      double[s] = picks != keep;
+      for (int c = 0; c < CHANNELS; c++) begin
+        grant[c][s] = keep[c];
+      end
+      granted[s] = |picks;
     end
   end
 
@@ -198,6 +219,7 @@ module rbf_xbar
     if (!rst_n) begin
       schedule <= '0;
       above_last <= '0;
+      prefer_high <= '0;
     end else begin
       schedule[0] <= grant;
       for (int k = 1; k < SCHEDULE_DEPTH; k++) begin
@@ -208,6 +230,7 @@ module rbf_xbar
           above_last[c] <= ~((grant[c] << 1) - SLICES'(1));
         end
       end
+      prefer_high <= prefer_high ^ double;
     end
   end
 
@@ -326,6 +349,12 @@ module rbf_xbar
     assign wch_addr[c] = output_addr;
     assign wch_data[c] = output_data;
     assign wch_strb[c] = output_strb;
+
+`ifndef SYNTHESIS
+    // data and record beats alike go on the channel of their own address
+    assert property (@(posedge clk) disable iff (!rst_n) channel_arrived[c] |-> selected.addr[7:6] == 2'(c))
+      else $error("rbf_xbar: beat at %h on channel %0d", selected.addr, c);
+`endif
   end
 
   // nothing held, requested, scheduled or owed
@@ -366,6 +395,20 @@ module rbf_xbar
 
     assert property (@(posedge clk) disable iff (!rst_n) request_count[s] != '1)
       else $error("rbf_xbar: request count of slice %0d overflows", s);
+
+    assert property (@(posedge clk) disable iff (!rst_n) $countones(ingress_head[s]) <= 2)
+      else $error("rbf_xbar: slice %0d names more than two channels", s);
+
+    logic [CHANNELS-1:0] issued;
+
+    always_comb begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        issued[c] = schedule[0][c][s];
+      end
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_n) $onehot0(issued))
+      else $error("rbf_xbar: two grants for slice %0d in one cycle", s);
   end
 `endif
 
