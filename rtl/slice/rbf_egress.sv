@@ -80,49 +80,51 @@ module rbf_egress
   localparam int DEPTH = 16;
   localparam int FLIGHT_DEPTH = 8;
 
-  // below eight lanes the first beat is later, so its request is delayed to match
-  localparam int REQUEST_DELAY = (16 / LANES > 2) ? 16 / LANES - 2 : 0;
+  // First-beat requests. A read reaches the FIFO four edges plus its own
+  // stream time after it issues when it finds the lanes free, and a read that
+  // queues behind another not yet in a line buffer entry finds about three
+  // lines' worth of stream ahead of it (one cycle more behind two). The grant
+  // of a request is used six edges later, so each request is held back by the
+  // difference, rounded up: a grant that comes a cycle late costs that beat a
+  // cycle, while one that comes early is returned and costs a round trip. At
+  // eight lanes the holds are 0, 1 and 2 cycles.
+  localparam int LINE_CYCLES = (16 + LANES - 1) / LANES;
+  localparam int QUEUED_CYCLES = (48 + LANES - 1) / LANES;
+  localparam int HOLD_ALONE = LINE_CYCLES - 2;
+  localparam int HOLD_QUEUED = QUEUED_CYCLES - 5;
 
-  // first-beat request
+  logic [2:0] issued;
+  logic [2:0] due;
+  logic [2:0] holding;
   logic [1:0] issue_count;
   logic       delay_busy;
 
-  if (REQUEST_DELAY == 0 && 16 % LANES == 0) begin : g_aligned
-    // A read that queues behind reads not yet in a line buffer entry reaches
-    // the packer one cycle later for each, and so does its request; an
-    // earlier grant would find no beat and be returned.
-    logic       late_one;
-    logic [1:0] late_two;
+  for (genvar k = 0; k < 3; k++) begin : g_hold
+    localparam int HOLD = (k == 0) ? HOLD_ALONE : HOLD_QUEUED + k - 1;
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        late_one <= 1'b0;
-        late_two <= 2'd0;
-      end else begin
-        late_one <= request_valid && request_wait == 2'd1;
-        late_two <= {late_two[0], request_valid && request_wait == 2'd2};
+    assign issued[k] = request_valid && request_wait == 2'(k);
+
+    if (HOLD == 0) begin : g_now
+      assign due[k] = issued[k];
+      assign holding[k] = 1'b0;
+    end else begin : g_later
+      logic [HOLD-1:0] held;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          held <= '0;
+        end else begin
+          held <= HOLD'({held, issued[k]});
+        end
       end
+
+      assign due[k] = held[HOLD-1];
+      assign holding[k] = |held;
     end
-
-    assign issue_count = {1'b0, request_valid && request_wait == 2'd0} + {1'b0, late_one} + {1'b0, late_two[1]};
-    assign delay_busy = late_one || |late_two;
-  end else if (REQUEST_DELAY == 0) begin : g_no_delay
-    assign issue_count = {1'b0, request_valid};
-    assign delay_busy = 1'b0;
-  end else begin : g_delay
-    logic [REQUEST_DELAY-1:0] delay;
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        delay <= '0;
-      end else begin
-        delay <= REQUEST_DELAY'({delay, request_valid});
-      end
-    end
-
-    assign issue_count = {1'b0, delay[REQUEST_DELAY-1]};
-    assign delay_busy = |delay;
   end
+
+  assign issue_count = {1'b0, due[0]} + {1'b0, due[1]} + {1'b0, due[2]};
+  assign delay_busy = |holding;
 
   // FIFO
   logic [DEPTH-1:0][255:0] fifo_data;
