@@ -6,10 +6,12 @@ in it and had only the requirements and the plan. They worked concrete cases
 through it (area and pin counts against the floorplan, timing budgets across
 boundaries and corners, clock and power plans, and the design's own hazards)
 and reported only faults that they could show with a failing case. A second
-review, also on the plan alone, added cases S1 to S5, and the changes that
-they caused were reviewed the same way (the architecture-change rows at the
-end). Each row names the test or run that covers it. Runs are those of the
-cluster testbench (``+test=NAME``) unless another script is named.
+review, also on the plan alone, added cases S1 to S5, and the changes that they
+caused were reviewed the same way (the architecture-change rows at the end).
+Case S6 was added to that table when the specification put every beat on the
+channel of its own address. Each row names the test or run that covers it. Runs
+are those of the cluster testbench (``+test=NAME``) unless another script is
+named.
 
 First review
 ------------
@@ -104,13 +106,18 @@ Second review
    * - S4
      - Every line in a bank has its own tag, record beats outnumber their free channel cycles and an open record is overwritten.
      - high
-     - Records are merged in the slice and wait in its egress FIFO, where the walker reserves room for them; they are granted like data beats.
+     - Records are merged in the slice and wait in its record queue, where the walker reserves room for them; they are granted like data beats.
      - ``retag``; meta queue assertion
    * - S5
      - BIST started during a flush (dirty bitmap already empty) or with a fill just acknowledged erases lines.
      - high
      - BIST start closes the fill and context ports, waits 16 cycles, and starts only if dirty and pending bitmaps, the fill queue and the flush path are empty.
      - ``bist``
+   * - S6
+     - A record beat is addressed in one channel's memory but sent on another, so a memory interleaved by address never sees it.
+     - high
+     - Records go on the channel of their own address, ``bank[3:2]``, and wait in a queue of their own so that they do not block data beats.
+     - ``retag``, ``rate`` (record channel check on every record beat); crossbar assertion
 
 Changes after the second review
 -------------------------------
@@ -126,8 +133,8 @@ Changes after the second review
      - Covered by
    * - C1
      - Record merging moved from the top into the slice (``rbf_meta``): a record beat closed by a line of another bank goes on that line's channel, not its own bank's.
-     - holds
-     - The channel of a record beat is free in the specification; only the address matters.
+     - replaced by S6
+     - The channel of a record beat was then free in the specification. It is now the channel of the beat's own address.
      - ``retag``
    * - C2
      - A grant issued before its beat exists (fewer than eight lanes) is wasted.

@@ -365,7 +365,7 @@ Port                           Dir  Description
 ``slot_done_bank[3:0]``        out  The bank that ``slot_done`` refers to
 ``slot_pending[15:0]``         out  Bit ``b``: bank ``b`` holds a pending line
 ``flush_req[2:0]``             out  Beats newly requested this cycle (any channel)
-``flush_head_channel[1:0]``    out  Channel of the oldest beat that no grant already received will take
+``flush_head_mask[3:0]``       out  Bit ``c``: the oldest data beat or the oldest record beat that no grant already received will take is for channel ``c``
 ``flush_grant``                in   A grant for the channel in ``flush_grant_channel``
 ``flush_grant_channel[1:0]``   in
 ``flush_valid``                out  Beat sent
@@ -390,12 +390,15 @@ number. The top computes each slice's bank for the current slot and sends it on
 ``slot_bank``.
 
 Grant timing. The crossbar issues at most one grant per channel per cycle and
-at most one per slice. A grant issued at the crossbar on edge ``g`` reaches the
-slice's input register on edge ``g+2``. The slice uses it on edge ``g+5`` by
-registering its oldest beat into its output register, but only if that beat is
-ready and belongs to the granted channel; otherwise it sends nothing, and the
-grant is returned. The beat reaches the crossbar register on edge ``g+8`` and
-the write channel on edge ``g+9``. A returned grant gives its credit back and
-counts as a request again. ``flush_req`` counts every beat once, data and
-record beats alike, and the sum of ``flush_req`` always covers the beats that
-the slice will send.
+at most one per slice, on a channel that the slice names in
+``flush_head_mask``. A slice names at most two channels, one for its data beats
+and one for its record beats. A grant issued at the crossbar on edge ``g``
+reaches the slice's input register on edge ``g+2``. The slice uses it on edge
+``g+5`` by registering a beat into its output register: its oldest data beat if
+that beat is ready and belongs to the granted channel, or else its oldest
+record beat if that one belongs to the granted channel. Otherwise it sends
+nothing, and the grant is returned. The beat reaches the crossbar register on
+edge ``g+8`` and the write channel on edge ``g+9``. A returned grant gives its
+credit back and counts as a request again. ``flush_req`` counts every beat
+once, data and record beats alike, and the sum of ``flush_req`` always covers
+the beats that the slice will send.

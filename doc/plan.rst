@@ -115,16 +115,29 @@ their earlier values.
 Records are merged in the slice by ``rbf_meta``, which keeps two open groups.
 A line whose group is open adds its record to it. Otherwise it opens a free
 group, or closes the least recently used one as a record beat. A line that is
-the last pending line of its bank closes every open group. Record beats enter
-the slice's egress FIFO beside the data beats and go out on the channel of the
-line that closed them. In a flush whose color and depth lines of a bank share
-one tag each, this adds two record beats for every 32 lines. In the worst case,
-every line with a new tag, it adds one record beat a line.
+the last pending line of its bank closes every open group. In a flush whose
+color and depth lines of a bank share one tag each, this adds two record beats
+for every 32 lines. In the worst case, every line with a new tag, it adds one
+record beat a line.
 
-The walker reserves room in the egress FIFO for each line it reads: two data
-beats and one record beat, or five entries for the last line of a bank, which
-can close both open groups as well. So a record beat always has a place to
-wait, and none is overwritten.
+A record beat goes out on the channel of its own address, ``bank[3:2]``, while
+the lines it describes go out on ``bank[1:0]``. In slot ``t`` slices 0 to 3
+read banks ``t`` to ``t+3``, so at the end of a bank they mostly close their
+groups onto one channel at once, and slices 4 to 7 onto another. Record beats therefore wait in a
+queue of their own in ``rbf_meta`` and never in the egress FIFO, where a record
+at the head would hold up the data beats behind it until its channel had a
+free cycle. We first had both in one FIFO, and the rate run fell from a line
+every 2.00 cycles to 2.06.
+
+The walker reserves room in both queues for each line it reads: two entries in
+the data FIFO, and one in the record queue, or three for the last line of a
+bank, which can evict a group and then close both open groups. So every beat
+has a place to wait, and none is overwritten. The data FIFO keeps its 16
+entries. The record queue has eight: at a line every two cycles about four
+lines sit between their pick and their record count, the last line of a bank
+holds three, and the bank's two record beats wait some eight cycles for their
+grants while the next bank's lines are picked. With four entries the walker
+stalled at every bank end and the rate run took 2.37 cycles a line.
 
 Bank slots
 ~~~~~~~~~~
@@ -158,42 +171,65 @@ never meet at one channel in one cycle.
 Each slice requests one grant for each beat it will send. It requests a
 line's first beat when the read issues, a raw line's second beat when its
 format is known, and each record beat when ``rbf_meta`` closes it. It also
-shows the channel of its oldest beat that no grant already received will take,
-so the crossbar can start on a slice's next channel while the last grants of
-the old one are still on their way. The crossbar keeps a request
-count per slice and a credit count per channel. Each cycle, for each channel,
-it grants one slice whose oldest beat is for that channel, whose request count
-is above zero, in round-robin order, if the channel has a credit. A slice names
-one channel at a time, so it receives at most one grant a cycle.
+shows the channels of its oldest data beat and its oldest record beat that no
+grant already received will take (``flush_head_mask``), so the crossbar can
+start on a slice's next channel while the last grants of the old one are still
+on their way. The crossbar keeps a request count per slice and a credit count
+per channel. Each cycle, for each channel, it picks one slice that names that
+channel and whose request count is above zero, in round-robin order, if the
+channel has a credit. A slice that two channels pick in one cycle keeps one of
+the grants, the lower and the higher channel in turn, and the other channel
+grants nothing that cycle. The choice follows the four round-robin picks,
+which stay in parallel, so it adds only a few gates in front of the grant
+register, and a slice receives at most one grant a cycle.
 
 A grant issued at the crossbar on edge ``g`` reaches the slice on ``g+2`` and is
-used on ``g+5``: the slice puts its oldest beat into its output register, but
-only if that beat is ready and is for the granted channel. The beat reaches
+used on ``g+5``: the slice puts its oldest data beat into its output register
+if that beat is ready and is for the granted channel, or else its oldest
+record beat if that one is for the granted channel. A record queued on the
+same edge waits for a later grant, which keeps the record queue off the late
+pop decision. The beat reaches
 the crossbar register on ``g+8``, where the crossbar expects it, and the write
 channel on ``g+9``. If no beat arrives, the grant is returned: the channel gets
 its credit back and the slice its request. At eight lanes a first-beat request
 leaves the slice on edge 0 and its grant is issued on edge 2, so the beat leaves
-the slice on edge 7, exactly when the packer delivers it. At fewer lanes
-the first-beat request is delayed by ``16/LANES - 2`` cycles; a grant that
-still arrives before its beat is returned and issued again, which costs
-channel cycles but no data.
+the slice on edge 7, exactly when the packer delivers it.
 
-The slice holds a line's first-beat request back one cycle for each read still
-ahead of it in the line buffer, so that at eight lanes the grant arrives with
-the beat and is not returned. A line that will not produce a second data beat
-gives its reserved FIFO entry back when its format is known.
+A line whose words take longer than two cycles in the stream, or that waits
+behind other lines, reaches the packer later, so the slice holds its
+first-beat request back to match. A read that finds the lanes free is held
+``ceil(16/LANES) - 2`` cycles. A read that queues behind a read not yet in a
+line buffer entry finds about three lines of stream ahead of it and is held
+``ceil(48/LANES) - 5`` cycles, and one behind two reads a cycle more. The
+holds are rounded up because a grant that comes a cycle late costs its beat
+that cycle, while one that comes early is returned and issued again, a round
+trip of about ten cycles. That round trip is what the last beat of a flush
+would pay, with no later grant on its channel to take instead.
 
-Because grants follow the channel of the oldest beat and not the current slot,
-beats that wait in a slice's FIFO at a slot change still drain on their own
+================================  ==  ==  ==  ==  ==  ==  ==
+``LANES``                         2   3   4   5   6   7   8
+================================  ==  ==  ==  ==  ==  ==  ==
+Hold, lanes free (cycles)         6   4   2   2   1   1   0
+Hold, behind one read (cycles)    19  11  7   5   3   2   1
+================================  ==  ==  ==  ==  ==  ==  ==
+
+The holds follow the read-to-FIFO times of the rate run at each lane count. A
+grant that still arrives before its beat is returned, which costs channel
+cycles but no data. A line that will not produce a second data beat gives its
+reserved FIFO entry back when its format is known.
+
+Because grants follow the channels of the oldest beats and not the current
+slot, beats that wait in a slice at a slot change still drain on their own
 channel.
 
 End of a flush
 ~~~~~~~~~~~~~~
 
 ``ctx_done`` rises when every slice reports that it holds no pending line, no
-line in its pipeline, no open record group, no beat in its FIFO and no request
-without a sent beat, when the spine and crossbar hold no beat and no grant is in
-flight, and when every channel's credit count is back at ``CHANNEL_CREDITS``.
+line in its pipeline, no open record group, no beat in its FIFO or record queue
+and no request without a sent beat, when the spine and crossbar hold no beat
+and no grant is in flight, and when every channel's credit count is back at
+``CHANNEL_CREDITS``.
 The top ignores the slices' reports for the first eight cycles after the start,
 the loop latency of those reports.
 
@@ -323,8 +359,8 @@ Unit                  Function
 ``rbf_walker``        Dirty and pending bitmaps, bank-order pick, slot report, read requests
 ``rbf_lane``          One compressor lane (``LANES`` instances)
 ``rbf_packer``        Format choice across lanes, beat assembly
-``rbf_meta``          Record merging in two open groups, record beats
-``rbf_egress``        Beat FIFO, requests, grant use, slice output register
+``rbf_meta``          Record merging in two open groups, record queue
+``rbf_egress``        Data beat FIFO, requests, grant use, slice output register
 ``rbf_mbist``         March C- over all ten macros
 ``rbf_slice_regs``    Slice registers on the register bus
 ====================  ========================================================================
