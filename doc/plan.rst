@@ -448,7 +448,7 @@ Verification
 ------------
 
 The ordering and grant rules were model-checked while the RTL of the units
-they cover was written (``make model``, about five minutes). The message model
+they cover was written (``make model``, about thirteen minutes). The message model
 has two slices sharing one write channel, small credit counts, fills before and
 after the command, returned grants, record eviction and slot changes; the array
 pipeline model has one slice's tables, fill queue and walker cycle by cycle. A

@@ -11,6 +11,7 @@ const
   QUEUE_DEPTH: 2;
   FLIGHT_DEPTH: 2;
   EGRESS_DEPTH: 4;
+  RECORD_DEPTH: 2;
   PIPE_DEPTH: 4;
   BEAT_MAX: 8;
 
@@ -92,7 +93,10 @@ type
     group_count: 0..GROUP_COUNT;
     egress: array [0..EGRESS_DEPTH-1] of beat_t;
     egress_count: 0..EGRESS_DEPTH;
+    records: array [0..RECORD_DEPTH-1] of beat_t;
+    record_count: 0..RECORD_DEPTH;
     head_channel: channel_t;
+    record_channel: channel_t;
     outstanding: count_t;
   end;
 
@@ -106,6 +110,7 @@ type
   view_t: record
     valid: boolean;
     head_channel: channel_t;
+    record_channel: channel_t;
   end;
 
   ghost_state: record
@@ -166,6 +171,13 @@ begin
   return line_bank(s, l) % 4;
 end;
 
+-- A record beat goes on bank[3:2] of its group, folded onto the model's two
+-- channels, so slice 0's bank-1 records and bank-1 lines use different ones.
+function record_channel(b: bank_t): channel_t;
+begin
+  return (b / 4) % CHANNEL_COUNT;
+end;
+
 function slot_bank_of(s: slice_t; t: bank_t): bank_t;
 begin
   return (base_bank(s) + t) % 16;
@@ -204,7 +216,7 @@ end;
 function busy(s: slice_t): boolean;
 begin
   return any_pending(s) | slices[s].flight_count > 0 | slices[s].group_count > 0
-       | slices[s].egress_count > 0 | slices[s].outstanding > 0;
+       | slices[s].egress_count > 0 | slices[s].record_count > 0 | slices[s].outstanding > 0;
 end;
 
 function pre_unwritten(s: slice_t): boolean;
@@ -214,28 +226,29 @@ begin
   end;
 end;
 
-function beats_needed(last: boolean): count_t;
+-- A line reserves two data entries and the record beats it can close: an
+-- evicted group, and at the end of its bank every open group.
+function records_needed(last: boolean): count_t;
 begin
   if last then
-    return 2 + 2 * GROUP_COUNT;
+    return 2 * GROUP_COUNT;
   end;
-  return 2 + GROUP_COUNT;
+  return GROUP_COUNT;
 end;
 
-function reserved(s: slice_t): count_t;
+function records_reserved(s: slice_t): count_t;
 var n: count_t;
 begin
   n := 0;
   for i: 0..FLIGHT_DEPTH-1 do
     if i < slices[s].flight_count then
-      n := n + beats_needed(slices[s].flight[i].last);
+      n := n + records_needed(slices[s].flight[i].last);
     end;
   end;
   return n;
 end;
 
--- The slice holds the last channel when it has nothing, but no grant is
--- then due, so the model leaves it undefined.
+-- A head with nothing to name is undefined, as its mask bit is then clear.
 procedure update_head_channel(s: slice_t);
 begin
   if slices[s].egress_count > 0 then
@@ -244,6 +257,11 @@ begin
     slices[s].head_channel := line_channel(s, slices[s].flight[0].line);
   else
     undefine slices[s].head_channel;
+  end;
+  if slices[s].record_count > 0 then
+    slices[s].record_channel := slices[s].records[0].channel;
+  else
+    undefine slices[s].record_channel;
   end;
 end;
 
@@ -277,6 +295,28 @@ begin
   end;
 end;
 
+procedure push_record(s: slice_t; beat: beat_t);
+begin
+  alias slice: slices[s] do
+    assert slice.record_count < RECORD_DEPTH "record queue overflow";
+    slice.records[slice.record_count] := beat;
+    slice.record_count := slice.record_count + 1;
+  end;
+end;
+
+procedure pop_record(s: slice_t);
+begin
+  alias slice: slices[s] do
+    for i: 0..RECORD_DEPTH-1 do
+      if i + 1 < slice.record_count then
+        slice.records[i] := slice.records[i + 1];
+      end;
+    end;
+    slice.record_count := slice.record_count - 1;
+    undefine slice.records[slice.record_count];
+  end;
+end;
+
 procedure pop_egress(s: slice_t);
 begin
   alias slice: slices[s] do
@@ -303,15 +343,15 @@ end;
 
 -- record groups
 
-procedure close_group(s: slice_t; index: 0..GROUP_COUNT-1; closing_line: line_t);
+procedure close_group(s: slice_t; index: 0..GROUP_COUNT-1);
 var beat: beat_t;
 begin
   alias slice: slices[s] do
     undefine beat;
     beat.kind := RECORD_BEAT;
     beat.members := slice.groups[index].members;
-    beat.channel := line_channel(s, closing_line);
-    push_egress(s, beat);
+    beat.channel := record_channel(slice.groups[index].bank);
+    push_record(s, beat);
     request_beat(s);
     for i: 0..GROUP_COUNT-1 do
       if i >= index & i + 1 < slice.group_count then
@@ -338,7 +378,7 @@ begin
 
     if !found then
       if slice.group_count = GROUP_COUNT then
-        close_group(s, 0, l);
+        close_group(s, 0);
       end;
       slice.groups[slice.group_count].tag := line_tag(s, l);
       slice.groups[slice.group_count].bank := line_bank(s, l);
@@ -350,7 +390,7 @@ begin
 
     if last then
       while slice.group_count > 0 do
-        close_group(s, 0, l);
+        close_group(s, 0);
       end;
     end;
   end;
@@ -380,6 +420,7 @@ begin
       slice.flight_count := 0;
       slice.group_count := 0;
       slice.egress_count := 0;
+      slice.record_count := 0;
       slice.outstanding := 0;
     end;
 
@@ -591,8 +632,9 @@ begin
   return exists l: line_t do pickable(s, l) & line_bank(s, l) = slices[s].working_bank end
        & !pre_unwritten(s)
        & slices[s].flight_count < FLIGHT_DEPTH
-       & EGRESS_DEPTH - slices[s].egress_count - reserved(s)
-           >= beats_needed(last_in_bank(s, first_pickable(s)));
+       & EGRESS_DEPTH - slices[s].egress_count - 2 * slices[s].flight_count >= 2
+       & RECORD_DEPTH - slices[s].record_count - records_reserved(s)
+           >= records_needed(last_in_bank(s, first_pickable(s)));
 end;
 
 ruleset s: slice_t do
@@ -709,6 +751,12 @@ ruleset s: slice_t do
         pop_egress(s);
         slice.outstanding := slice.outstanding - 1;
         update_head_channel(s);
+      elsif slice.record_count > 0 & slice.records[0].channel = pipes[s][i].channel then
+        pipes[s][i].kind := SENT;
+        pipes[s][i].beat := slice.records[0];
+        pop_record(s);
+        slice.outstanding := slice.outstanding - 1;
+        update_head_channel(s);
       else
         pipes[s][i].kind := RETURNED;
       end;
@@ -724,12 +772,14 @@ begin
 end;
 
 ruleset s: slice_t do
-  -- flush_head_channel and flush_req share their registers, so they arrive together
+  -- flush_head_mask and flush_req share their registers, so they arrive together
   rule "status arrives"
     phase = RUNNING
     & (!views[s].valid
        | isundefined(views[s].head_channel) != isundefined(slices[s].head_channel)
        | (!isundefined(slices[s].head_channel) & views[s].head_channel != slices[s].head_channel)
+       | isundefined(views[s].record_channel) != isundefined(slices[s].record_channel)
+       | (!isundefined(slices[s].record_channel) & views[s].record_channel != slices[s].record_channel)
        | transit[s] > 0)
   ==>
   begin
@@ -740,16 +790,26 @@ ruleset s: slice_t do
       else
         view.head_channel := slices[s].head_channel;
       end;
+      if isundefined(slices[s].record_channel) then
+        undefine view.record_channel;
+      else
+        view.record_channel := slices[s].record_channel;
+      end;
     end;
     requests[s] := requests[s] + transit[s];
     transit[s] := 0;
   end;
 end;
 
+function names(view: view_t; c: channel_t): boolean;
+begin
+  return (!isundefined(view.head_channel) & view.head_channel = c)
+       | (!isundefined(view.record_channel) & view.record_channel = c);
+end;
+
 ruleset s: slice_t; c: channel_t do
   rule "grant"
-    phase = RUNNING & views[s].valid & !isundefined(views[s].head_channel)
-    & views[s].head_channel = c
+    phase = RUNNING & views[s].valid & names(views[s], c)
     & requests[s] > 0 & credits[c] > 0
   ==>
   begin
@@ -787,6 +847,7 @@ begin
     case RECORD_BEAT:
       for l: line_t do
         if beat.members[l] then
+          assert beat.channel = record_channel(line_bank(s, l)) "record beat on the wrong channel";
           assert g.flushed[l] "record of a line outside the flush";
           assert !g.recorded[l] "record sent twice";
           g.recorded[l] := true;
@@ -940,7 +1001,7 @@ invariant "requests match beats"
 
 invariant "requests cover beats"
   forall s: slice_t do
-    slices[s].outstanding >= slices[s].egress_count + slices[s].flight_count
+    slices[s].outstanding >= slices[s].egress_count + slices[s].record_count + slices[s].flight_count
   end;
 
 invariant "credits conserved"
@@ -959,10 +1020,16 @@ cover "two slices wait for one channel"
   SLICE_COUNT = 1
   | exists c: channel_t do
       credits[c] = 0 & forall s: slice_t do
-        requests[s] > 0 & views[s].valid & !isundefined(views[s].head_channel)
-        & views[s].head_channel = c
+        requests[s] > 0 & views[s].valid & names(views[s], c)
       end
     end;
+
+cover "record and data heads on different channels"
+  LINE_COUNT < 3 & OTHER_LINES < 2
+  | exists s: slice_t do
+    views[s].valid & !isundefined(views[s].head_channel) & !isundefined(views[s].record_channel)
+    & views[s].head_channel != views[s].record_channel
+  end;
 
 cover "slot moves on before the old bank is read"
   OTHER_LINES < 2 & SLICE_COUNT = 2
@@ -971,10 +1038,10 @@ cover "slot moves on before the old bank is read"
       & exists l: line_t do pickable(s, l) & line_bank(s, l) = slices[s].working_bank end
     end;
 
-function record_bank(s: slice_t; i: 0..EGRESS_DEPTH-1): bank_t;
+function record_bank(s: slice_t; i: 0..RECORD_DEPTH-1): bank_t;
 begin
   for l: line_t do
-    if slices[s].egress[i].members[l] then
+    if slices[s].records[i].members[l] then
       return line_bank(s, l);
     end;
   end;
@@ -984,11 +1051,9 @@ end;
 -- an eviction record followed by the record that closes the bank
 cover "two record beats of one bank"
   exists s: slice_t do
-    exists i: 0..EGRESS_DEPTH-1 do
-      exists j: 0..EGRESS_DEPTH-1 do
-        i < j & j < slices[s].egress_count
-        & slices[s].egress[i].kind = RECORD_BEAT & slices[s].egress[j].kind = RECORD_BEAT
-        & record_bank(s, i) = record_bank(s, j)
+    exists i: 0..RECORD_DEPTH-1 do
+      exists j: 0..RECORD_DEPTH-1 do
+        i < j & j < slices[s].record_count & record_bank(s, i) = record_bank(s, j)
       end
     end
   end;
