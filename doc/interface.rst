@@ -121,8 +121,10 @@ beat while it has no credit, and beats then wait inside the slices; nothing is
 dropped. A receiver may return credits in any cycle after the beat, including
 the next one.
 
-Channel ``N`` carries the data beats of every line with ``index[1:0]`` = ``N``
-and the record beats that those lines' flushes produce. Beats of one line keep
+Every beat goes on the channel given by bits 7:6 of its own address, so that a
+memory interleaved by address finds it there. Channel ``N`` therefore carries
+the data beats of every line with ``index[1:0]`` = ``N`` and the record beats
+of every group whose bank has ``bank[3:2]`` = ``N``. Beats of one line keep
 their order (half 0 before half 1). The order between lines, and between a
 line and record beats, is free.
 
@@ -188,8 +190,8 @@ flushed keep their earlier value in DRAM. Other data bits are 0.
 Each line's record is sent once per flush. A group's records may be split over
 several beats (the group is closed when its slice moves to other tags or
 banks), but no record is sent twice and none is lost. A record beat goes on the
-write channel of the line whose completion closed the group, which need not be
-the group's own bank's channel.
+write channel of its own address, ``bank[3:2]``, which is in general not the
+channel of the lines whose records it carries.
 
 Example: color line tag 0x0100, index 0x29 is flushed in format delta4. Its
 record 0x82 is written to byte ``{META_BASE[31:25], 0, 0x0100, 0x9, 0x2}``. Its
@@ -363,7 +365,7 @@ Port                           Dir  Description
 ``slot_done_bank[3:0]``        out  The bank that ``slot_done`` refers to
 ``slot_pending[15:0]``         out  Bit ``b``: bank ``b`` holds a pending line
 ``flush_req[2:0]``             out  Beats newly requested this cycle (any channel)
-``flush_head_channel[1:0]``    out  Channel of the oldest beat that no grant already received will take
+``flush_head_mask[3:0]``       out  Bit ``c``: the oldest data beat or the oldest record beat that no grant already received will take is for channel ``c``
 ``flush_grant``                in   A grant for the channel in ``flush_grant_channel``
 ``flush_grant_channel[1:0]``   in
 ``flush_valid``                out  Beat sent
@@ -388,12 +390,15 @@ number. The top computes each slice's bank for the current slot and sends it on
 ``slot_bank``.
 
 Grant timing. The crossbar issues at most one grant per channel per cycle and
-at most one per slice. A grant issued at the crossbar on edge ``g`` reaches the
-slice's input register on edge ``g+2``. The slice uses it on edge ``g+5`` by
-registering its oldest beat into its output register, but only if that beat is
-ready and belongs to the granted channel; otherwise it sends nothing, and the
-grant is returned. The beat reaches the crossbar register on edge ``g+8`` and
-the write channel on edge ``g+9``. A returned grant gives its credit back and
-counts as a request again. ``flush_req`` counts every beat once, data and
-record beats alike, and the sum of ``flush_req`` always covers the beats that
-the slice will send.
+at most one per slice, on a channel that the slice names in
+``flush_head_mask``. A slice names at most two channels, one for its data beats
+and one for its record beats. A grant issued at the crossbar on edge ``g``
+reaches the slice's input register on edge ``g+2``. The slice uses it on edge
+``g+5`` by registering a beat into its output register: its oldest data beat if
+that beat is ready and belongs to the granted channel, or else its oldest
+record beat if that one belongs to the granted channel. Otherwise it sends
+nothing, and the grant is returned. The beat reaches the crossbar register on
+edge ``g+8`` and the write channel on edge ``g+9``. A returned grant gives its
+credit back and counts as a request again. ``flush_req`` counts every beat
+once, data and record beats alike, and the sum of ``flush_req`` always covers
+the beats that the slice will send.
