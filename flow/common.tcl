@@ -293,8 +293,13 @@ proc report_macro_supply_landing {file} {
 }
 
 # SRAM clock pins with the net that clocks them and the registers beside
-# them on that same (ungated) net
+# them on that same (ungated) net. Clock gates on that net are no peers: the
+# tree reaches them long before their registers.
 proc detach_macro_clocks {} {
+  set gates {}
+  foreach cell [get_cells -hierarchical * -filter "is_clock_gate == 1"] {
+    dict set gates [sta::sta_to_db_inst $cell] 1
+  }
   set found {}
   foreach inst [macros] {
     if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "rbf_slice"} {
@@ -307,7 +312,8 @@ proc detach_macro_clocks {} {
     set net [$iterm getNet]
     set peers {}
     foreach other [$net getITerms] {
-      if {[[$other getInst] getMaster] ne [$inst getMaster] && [[$other getMTerm] getName] eq "CLK"} {
+      if {[[$other getInst] getMaster] ne [$inst getMaster] && [[$other getMTerm] getName] eq "CLK"
+          && ![dict exists $gates [$other getInst]]} {
         lappend peers [$other getInst]
       }
     }

@@ -68,6 +68,41 @@ proc serpentine {insts band} {
   lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}
 }
 
+# The cell that drives a flop's clock pin before the tree: its clock gate,
+# or nothing for a flop on the clock port's own net
+proc clock_driver {inst} {
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Flops behind one clock gate stay together, west to east by the gates'
+# mean x, and in serpentine order within each gate. A link between two gated
+# branches sees their whole difference in insertion delay as hold skew.
+proc gate_order {insts band} {
+  set groups {}
+  foreach inst $insts {
+    dict lappend groups [clock_driver $inst] $inst
+  }
+  set keyed {}
+  dict for {driver members} $groups {
+    set sum 0
+    foreach inst $members {
+      incr sum [lindex [$inst getLocation] 0]
+    }
+    lappend keyed [list [expr {$sum / [llength $members]}] $members]
+  }
+  set ordered {}
+  foreach group [lsort -integer -index 0 $keyed] {
+    lappend ordered {*}[serpentine [lindex $group 1] $band]
+  }
+  puts "scan: [dict size $groups] clock branches"
+  return $ordered
+}
+
 # chains: list of {clock count first_index}; scan_in and scan_out ports are
 # test_scan_in[first_index + k] and test_scan_out[first_index + k]
 proc stitch_scan_chains {chains list_file {band 10.0}} {
@@ -89,7 +124,7 @@ proc stitch_scan_chains {chains list_file {band 10.0}} {
     if {![dict exists $flops $clock]} {
       error "scan: no scan flops on clock $clock"
     }
-    set ordered [serpentine [dict get $flops $clock] $band]
+    set ordered [gate_order [dict get $flops $clock] $band]
     set total [llength $ordered]
     for {set k 0} {$k < $count} {incr k} {
       set from [expr {$k * $total / $count}]
