@@ -61,7 +61,7 @@ Edge  Stage                                                        Place
 -2    slice start register                                         slice east edge
 -1    snapshot taken; walker read request register                 slice
 0     read issues; first-beat request register                     macros
-1     read capture register (one for both caches)                  pin channel between mirrored macros
+1     read capture register of the cache read                      pin channels beside the macros
 2     line buffer                                                  lanes
 3-4   deltas, eight words a cycle at eight lanes                   lanes
 5     fit flags, format and size, raw copy of the line             packer
@@ -87,8 +87,8 @@ Compression
 The lanes work on one stream of 32-bit words, ``LANES`` words a cycle, one word
 a lane. Lines follow each other in the stream with no gap, across cycle
 boundaries, so with ``LANES`` = 5 a cycle can carry the last word of one line
-and the first four of the next. Two line buffers and the read capture register
-feed the stream, so the walker can keep three lines in flight. Each lane has
+and the first four of the next. Two line buffers and the capture register of
+the cache read feed the stream, so the walker can keep three lines in flight. Each lane has
 its own registered copy of the stream selection, which keeps the fan-out of the
 selection small. Each lane subtracts the base (word 0 of its line) from its
 word and registers the 32-bit delta; the packer then finds whether each delta
@@ -211,6 +211,12 @@ run. This rules out both a BIST that erases lines of a running flush and one
 that erases a fill acknowledged just before the start. March C- ends with a
 read of zeros, so every tag word reads invalid afterwards. The final read
 element runs upward, and a run lasts about 2,700 cycles.
+
+BIST reads go through the same capture registers as flush reads. Each macro's
+word is compared with the expected value one edge after the capture, in the
+macro's own pin channel, and only one mismatch bit a macro travels to
+``rbf_mbist``. A macro output would otherwise have to cross the slice in the
+cycle of its read.
 
 Preemption ordering
 -------------------

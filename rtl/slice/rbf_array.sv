@@ -4,8 +4,13 @@
 // BIST owns all macros while it runs; otherwise a flush read takes the whole
 // line, a fill write takes the two macros of its half (and the tag macro on
 // half 0), and a tag debug read takes the tag macro when it is left free.
+// The cache's own capture register takes the line of a flush or BIST read one
+// edge after the read, so that no macro output has to cross the slice, and
+// BIST compares each macro's part of it on the next edge.
 module rbf_array (
   input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_mode,
 
   // memory BIST
   input  logic         bist_active,
@@ -13,6 +18,9 @@ module rbf_array (
   input  logic         bist_write,
   input  logic [7:0]   bist_address,
   input  logic         bist_pattern,
+  input  logic         bist_compare,
+  input  logic         bist_expected,
+  output logic [4:0]   bist_mismatch,
 
   // flush read
   input  logic         read_valid,
@@ -31,8 +39,12 @@ module rbf_array (
   input  logic [7:0]   tag_index,
   output logic         tag_grant,
 
-  output logic [511:0] data_rdata,
-  output logic [31:0]  tag_rdata
+  // tag macro output, for the debug read
+  output logic [31:0]  tag_rdata,
+
+  // line and tag word of the last flush or BIST read
+  output logic [511:0] capture_data,
+  output logic [31:0]  capture_tag
 );
 
   logic read_go;
@@ -43,6 +55,8 @@ module rbf_array (
   assign write_grant = write_valid && !bist_active && !read_valid;
   assign tag_write_go = write_grant && !write_half;
   assign tag_grant = tag_valid && !bist_active && !read_valid && !tag_write_go;
+
+  logic [511:0] data_rdata;
 
   // data macros
   for (genvar m = 0; m < 4; m++) begin : g_data
@@ -109,5 +123,39 @@ module rbf_array (
     .wdata(tag_wdata),
     .rdata(tag_rdata)
   );
+
+  // read capture
+  logic read_issued;
+  logic capture_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_issued <= 1'b0;
+    end else begin
+      read_issued <= bist_active ? bist_enable && !bist_write : read_go;
+    end
+  end
+
+  rbf_clock_gate u_capture_gate (
+    .clk(clk),
+    .enable(read_issued),
+    .test_mode(test_mode),
+    .gated_clk(capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    capture_data <= data_rdata;
+    capture_tag <= tag_rdata;
+  end
+
+  // BIST compare: data macros 0 to 3, then the tag macro
+  always_ff @(posedge clk) begin
+    if (bist_compare) begin
+      for (int m = 0; m < 4; m++) begin
+        bist_mismatch[m] <= capture_data[m * 128 +: 128] != {128{bist_expected}};
+      end
+      bist_mismatch[4] <= capture_tag != {32{bist_expected}};
+    end
+  end
 
 endmodule

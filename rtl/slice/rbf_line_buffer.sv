@@ -1,7 +1,8 @@
-// Read capture, the two line buffer entries and the word stream to the lanes
+// Read capture state, the two line buffer entries and the word stream to the lanes
 //
-// The capture register takes the line one edge after its read and moves it
-// into the next free entry; it holds while both entries are busy. The lanes
+// The capture register of the cache read (in rbf_array) takes the line one
+// edge after its read. From there the line moves into the next free entry, and
+// it waits in the capture register while both entries are busy. The lanes
 // see one continuous stream of words, LANES a cycle, and a cycle may carry the
 // tail of one line and the head of the next. An entry stays busy until the
 // packer has copied it, but its credit returns one cycle before the stream
@@ -21,7 +22,7 @@ module rbf_line_buffer
   input  logic [7:0]              request_index,
   input  logic                    request_last,
 
-  // macro read data
+  // capture registers of the two caches
   input  logic [511:0]            color_data,
   input  logic [15:0]             color_tag,
   input  logic [511:0]            depth_data,
@@ -84,32 +85,22 @@ module rbf_line_buffer
   logic         capture_last;
   logic [15:0]  capture_tag;
   logic [511:0] capture_data;
-  logic         capture_clk;
   logic         capture_move;
   logic         write_pointer;
   logic [1:0]   entry_full;
   logic [1:0]   entry_consumed;
   logic         entry_free;
 
-  rbf_clock_gate u_capture_gate (
-    .clk(clk),
-    .enable(issued_valid),
-    .test_mode(test_mode),
-    .gated_clk(capture_clk)
-  );
-
-  always_ff @(posedge capture_clk) begin
-    capture_data <= issued_cache ? depth_data : color_data;
-  end
-
   always_ff @(posedge clk) begin
     if (issued_valid) begin
       capture_cache <= issued_cache;
       capture_index <= issued_index;
       capture_last <= issued_last;
-      capture_tag <= issued_cache ? depth_tag : color_tag;
     end
   end
+
+  assign capture_data = capture_cache ? depth_data : color_data;
+  assign capture_tag = capture_cache ? depth_tag : color_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

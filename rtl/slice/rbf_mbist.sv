@@ -2,8 +2,9 @@
 //
 // A start closes the fill port for 16 cycles so that beats in flight can land.
 // If the slice is then idle, the march runs on every macro in parallel, one
-// operation a cycle; read data is compared one edge after the read, and the
-// first failing macro and address are recorded one edge after that.
+// operation a cycle. Read data is taken by each cache's capture register one
+// edge after the read and compared beside it on the edge after that, and the
+// first failing macro and address are recorded one edge later.
 module rbf_mbist (
   input  logic         clk,
   input  logic         rst_n,
@@ -24,10 +25,12 @@ module rbf_mbist (
   output logic         write,
   output logic [7:0]   address,
   output logic         pattern,
-  input  logic [511:0] color_data,
-  input  logic [31:0]  color_tag,
-  input  logic [511:0] depth_data,
-  input  logic [31:0]  depth_tag,
+
+  // compare at the caches' capture registers: data macros 0 to 3, then tag
+  output logic         compare,
+  output logic         expected,
+  input  logic [4:0]   color_mismatch,
+  input  logic [4:0]   depth_mismatch,
 
   // status
   output logic         busy,
@@ -136,7 +139,7 @@ module rbf_mbist (
         end
         DRAIN: begin
           wait_count <= wait_count + 4'd1;
-          if (wait_count == 4'd3) begin
+          if (wait_count == 4'd4) begin
             state <= IDLE;
             busy <= 1'b0;
             done <= 1'b1;
@@ -167,10 +170,11 @@ module rbf_mbist (
     end
   end
 
-  // compare one edge after the read
+  // compare two edges after the read, at the capture registers
   logic       read_issued;
-  logic       expected;
+  logic       read_expected;
   logic [7:0] read_address;
+  logic [7:0] captured_address;
   logic [9:0] mismatch;
   logic [7:0] mismatch_address;
   logic       mismatch_valid;
@@ -178,29 +182,30 @@ module rbf_mbist (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_issued <= 1'b0;
+      compare <= 1'b0;
       mismatch_valid <= 1'b0;
     end else begin
       read_issued <= enable && !write;
-      mismatch_valid <= read_issued;
+      compare <= read_issued;
+      mismatch_valid <= compare;
     end
   end
 
   always_ff @(posedge clk) begin
-    expected <= pattern;
+    read_expected <= pattern;
     read_address <= address;
+    expected <= read_expected;
+    captured_address <= read_address;
   end
 
   always_ff @(posedge clk) begin
-    if (read_issued) begin
-      for (int m = 0; m < 4; m++) begin
-        mismatch[m] <= color_data[m * 128 +: 128] != {128{expected}};
-        mismatch[m + 4] <= depth_data[m * 128 +: 128] != {128{expected}};
-      end
-      mismatch[8] <= color_tag != {32{expected}};
-      mismatch[9] <= depth_tag != {32{expected}};
-      mismatch_address <= read_address;
+    if (compare) begin
+      mismatch_address <= captured_address;
     end
   end
+
+  // macros 0 to 3 color data, 4 to 7 depth data, 8 color tag, 9 depth tag
+  assign mismatch = {depth_mismatch[4], color_mismatch[4], depth_mismatch[3:0], color_mismatch[3:0]};
 
   // first failure
   logic [3:0] first_macro;

@@ -169,15 +169,24 @@ module rbf_slice
   logic [1:0]   array_tag_grant;
   logic [1:0][511:0] array_data;
   logic [1:0][31:0]  array_tag;
+  logic [1:0][31:0]  array_tag_rdata;
+  logic              bist_compare;
+  logic              bist_expected;
+  logic [1:0][4:0]   bist_mismatch;
 
   for (genvar c = 0; c < 2; c++) begin : g_array
     rbf_array u_array (
       .clk(clk),
+      .rst_n(reset_n),
+      .test_mode(test_mode),
       .bist_active(bist_active),
       .bist_enable(bist_enable),
       .bist_write(bist_write),
       .bist_address(bist_address),
       .bist_pattern(bist_pattern),
+      .bist_compare(bist_compare),
+      .bist_expected(bist_expected),
+      .bist_mismatch(bist_mismatch[c]),
       .read_valid(request_valid && request_cache == 1'(c)),
       .read_index(request_index),
       .write_valid(write_valid && write_cache == 1'(c)),
@@ -189,8 +198,9 @@ module rbf_slice
       .tag_valid(tag_valid && tag_cache == 1'(c)),
       .tag_index(tag_index),
       .tag_grant(array_tag_grant[c]),
-      .data_rdata(array_data[c]),
-      .tag_rdata(array_tag[c])
+      .tag_rdata(array_tag_rdata[c]),
+      .capture_data(array_data[c]),
+      .capture_tag(array_tag[c])
     );
   end
 
@@ -415,10 +425,10 @@ module rbf_slice
     .write(bist_write),
     .address(bist_address),
     .pattern(bist_pattern),
-    .color_data(array_data[0]),
-    .color_tag(array_tag[0]),
-    .depth_data(array_data[1]),
-    .depth_tag(array_tag[1]),
+    .compare(bist_compare),
+    .expected(bist_expected),
+    .color_mismatch(bist_mismatch[0]),
+    .depth_mismatch(bist_mismatch[1]),
     .busy(bist_busy),
     .done(bist_done),
     .pass(bist_pass),
@@ -448,8 +458,8 @@ module rbf_slice
     .tag_cache(tag_cache),
     .tag_index(tag_index),
     .tag_grant(tag_grant),
-    .color_tag(array_tag[0]),
-    .depth_tag(array_tag[1]),
+    .color_tag(array_tag_rdata[0]),
+    .depth_tag(array_tag_rdata[1]),
     .dirty_any(dirty_any),
     .pending_any(pending_any),
     .flush_busy(flush_busy),
