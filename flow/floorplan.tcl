@@ -26,6 +26,9 @@ tapcell -distance 25 -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_
 tap_short_rows $::env(TAP_CELL)
 
 swap_scan_flops test_scan_en
+if {[info procs place_block_regions] ne ""} {
+  place_block_regions
+}
 
 run_hook after_floorplan
 save_stage 2_floorplan

@@ -98,6 +98,63 @@ proc place_block_macros {} {
   }
 }
 
+# Each cache's capture register, and the BIST compare behind it, stays in the
+# pin channel of the macro whose output it takes: capture_data bits 128m to
+# 128m+127 come from data macro m, capture_tag from the cache's tag macro.
+# Left free, the placer draws them toward the line buffer and out of the
+# channels, and the read data then crosses the macro row on M5 and M6.
+proc place_block_regions {} {
+  set block [ord::get_db_block]
+  lassign [master_size $::data_master] - data_height
+  set channels {}
+  foreach inst [macros] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {![regexp {^g_array\[(\d)\]\.u_array\.(?:g_data\[(\d)\]\.u_data|u_tag)\.u_macro$} $name -> cache macro]} {
+      continue
+    }
+    if {$macro eq ""} {
+      set macro 4
+    }
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MY"} {
+      set x0 [$box xMax]
+      set x1 [expr {$x0 + [dbu [expr {$macro == 4 ? $::east_channel : $::pin_channel}]]}]
+    } else {
+      set x1 [$box xMin]
+      set x0 [expr {$x1 - [dbu $::pin_channel]}]
+    }
+    dict lappend channels "$x0 $x1" "$cache $macro"
+  }
+  set members {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {[regexp {^g_array\[(\d)\]\.u_array\.capture_data\[(\d+)\]} $name -> cache bit]} {
+      dict lappend members "$cache [expr {$bit / 128}]" $inst
+    } elseif {[regexp {^g_array\[(\d)\]\.u_array\.capture_tag\[} $name -> cache]} {
+      dict lappend members "$cache 4" $inst
+    } elseif {[regexp {^g_array\[(\d)\]\.u_array\.bist_mismatch\[(\d)\]} $name -> cache macro]} {
+      dict lappend members "$cache $macro" $inst
+    }
+  }
+  set index 0
+  dict for {span macros} $channels {
+    lassign $span x0 x1
+    set region [odb::dbRegion_create $block "capture_$index"]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $x0 0 $x1 [dbu [expr {$data_height + 2 * $::macro_halo}]]
+    set group [odb::dbGroup_create $region "capture_$index"]
+    set count 0
+    foreach key $macros {
+      foreach inst [dict get $members $key] {
+        $group addInst $inst
+        incr count
+      }
+    }
+    puts [format "regions: capture_%d at x %.2f-%.2f um holds %d registers" $index [microns $x0] [microns $x1] $count]
+    incr index
+  }
+}
+
 proc block_pin_groups {} {
   set core [[ord::get_db_block] getCoreArea]
   set width [microns [$core dx]]
