@@ -12,6 +12,11 @@ set east_channel 12.0
 # Rows stop this far from a macro
 set macro_halo 1.0
 
+# The capture registers take a strip down the middle of each channel. The
+# placer keeps every other cell out of a region, and the macros' input logic,
+# hold buffers and clock buffers need the rows beside the pins.
+set capture_strip 4.0
+
 # A gap between the stacked tag arrays, so that the upper one's lowest pins
 # can be reached clear of the lower one's obstruction
 set tag_gap 1.08
@@ -98,8 +103,8 @@ proc place_block_macros {} {
   }
 }
 
-# Each cache's capture register, and the BIST compare behind it, stays in the
-# pin channel of the macro whose output it takes: capture_data bits 128m to
+# Each cache's capture register and BIST mismatch flops stay in the pin
+# channel of the macro whose output they take: capture_data bits 128m to
 # 128m+127 come from data macro m, capture_tag from the cache's tag macro.
 # Left free, the placer draws them toward the line buffer and out of the
 # channels, and the read data then crosses the macro row on M5 and M6.
@@ -116,13 +121,13 @@ proc place_block_regions {} {
       set macro 4
     }
     set box [$inst getBBox]
+    set channel [expr {$macro == 4 ? $::east_channel : $::pin_channel}]
     if {[$inst getOrient] eq "MY"} {
-      set x0 [$box xMax]
-      set x1 [expr {$x0 + [dbu [expr {$macro == 4 ? $::east_channel : $::pin_channel}]]}]
+      set x0 [expr {[$box xMax] + [dbu [expr {($channel - $::capture_strip) / 2}]]}]
     } else {
-      set x1 [$box xMin]
-      set x0 [expr {$x1 - [dbu $::pin_channel]}]
+      set x0 [expr {[$box xMin] - [dbu [expr {($channel + $::capture_strip) / 2}]]}]
     }
+    set x1 [expr {$x0 + [dbu $::capture_strip]}]
     dict lappend channels "$x0 $x1" "$cache $macro"
   }
   set members {}
