@@ -323,8 +323,10 @@ proc detach_macro_clocks {} {
   return $found
 }
 
-# Each SRAM clock pin goes onto the leaf net of the nearest register that
-# shared its clock net before the tree
+# Each SRAM clock pin gets a buffer of its own beside the leaf buffer of the
+# nearest register that shared its clock net before the tree, and of the
+# same cell. An SRAM clock pin loads 25 fF, as much as a whole leaf, and on a
+# leaf net it took the slew of its registers to 145 ps.
 proc attach_macro_clocks {detached} {
   foreach entry $detached {
     lassign $entry iterm peers
@@ -342,7 +344,25 @@ proc attach_macro_clocks {detached} {
     if {$best eq ""} {
       error "no register shares the clock of [[$iterm getInst] getName]"
     }
-    $iterm connect [[$best findITerm CLK] getNet]
-    puts [format "clock: %s on the leaf of %s, %.1f um away" [[$iterm getInst] getName] [$best getName] [microns $distance]]
+    set leaf [[$best findITerm CLK] getNet]
+    set leaf_buffer ""
+    foreach other [$leaf getITerms] {
+      if {[$other isOutputSignal]} {
+        set leaf_buffer [$other getInst]
+      }
+    }
+    if {$leaf_buffer eq ""} {
+      error "no clock buffer drives the leaf of [$best getName]"
+    }
+    foreach input [$leaf_buffer getITerms] {
+      if {[$input isInputSignal]} {
+        $iterm connect [$input getNet]
+      }
+    }
+    set macro [$iterm getInst]
+    insert_buffer -load_pins [get_pins [$macro getName]/[[$iterm getMTerm] getName]] \
+      -buffer_cell [[$leaf_buffer getMaster] getName] -buffer_name clock_sram -net_name clock_sram
+    puts [format "clock: %s beside leaf buffer %s of %s, %.1f um away" [$macro getName] [$leaf_buffer getName] \
+      [$best getName] [microns $distance]]
   }
 }
