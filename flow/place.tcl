@@ -16,6 +16,11 @@ global_placement -timing_driven -routability_driven -density $place_density
 stitch_scan_chains $scan_chains $build/scan_chains.txt
 global_placement -incremental -timing_driven -density $place_density
 
+# A buffer at every port. buffer_ports passes by test_mode, which is under
+# case analysis, so it gets its own.
+buffer_ports
+insert_buffer -net test_mode -buffer_cell $port_buffer -buffer_name test_mode_port -net_name test_mode_port
+
 estimate_parasitics -placement
 repair_design
 run_hook after_repair_design

@@ -177,6 +177,9 @@ proc write_power_sources {file} {
   puts "power: $bumps bumps, [llength [dict get $points VDD]] VDD and [llength [dict get $points VSS]] VSS source points"
 }
 
+# Ports
+set port_buffer BUFx4_ASAP7_75t_R
+
 # Clock tree: one tree for the top's registers and the eight slice clock
 # pins, which it balances against each slice's insertion delay from its view
 set cts_root_buffer BUFx12f_ASAP7_75t_R

@@ -216,6 +216,9 @@ set scan_chains {{clk 4 0}}
 # Placement
 set place_density 0.60
 
+# Ports
+set port_buffer BUFx4_ASAP7_75t_R
+
 # Clock tree
 set cts_root_buffer BUFx12f_ASAP7_75t_R
 set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
