@@ -21,6 +21,9 @@ MACRO_LIB_FILES := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
 MACRO_LEF_FILES := $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 STD_LEF_FILES := $(foreach vt,$(VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+STD_GDS_FILES := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+PYTHON_EXE ?= python3
 
 # Cells that no step may pick: the platform's narrow cells, flops without a
 # scan twin (DFFHQx4, DFFLQx4), scan flops (the flow swaps them in) and clock
@@ -51,11 +54,13 @@ ifeq ($(BLOCK),rbf_slice)
   BLOCK_LIB_FILES :=
   FAST_BLOCK_LIB_FILES :=
   BLOCK_LEF_FILES :=
+  BLOCK_GDS_FILES :=
 else
   MAX_ROUTING_LAYER := M7
   BLOCK_LIB_FILES := build/rbf_slice/views/rbf_slice.slow.lib
   FAST_BLOCK_LIB_FILES := build/rbf_slice/views/rbf_slice.fast.lib
   BLOCK_LEF_FILES := build/rbf_slice/views/rbf_slice.lef
+  BLOCK_GDS_FILES := build/rbf_slice/6_final.gds
 endif
 
 export THREADS STD_LIB_FILES FAST_STD_LIB_FILES TYPICAL_STD_LIB_FILES MACRO_LIB_FILES MACRO_LEF_FILES TECH_LEF STD_LEF_FILES DONT_USE_CELLS RTL_INCLUDE
@@ -74,7 +79,7 @@ define stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stage inputs changed: $(1)"; fi
 endef
 
-.PHONY: FORCE synth floorplan pdn place cts route views image floorplan-check floorplan-check-negative pnr-script
+.PHONY: FORCE synth floorplan pdn place cts route eco final views image floorplan-check floorplan-check-negative pnr-script
 
 # Synthesis
 $(BUILD)/synth/inputs.sha: $(BLOCK_LIB_FILES) $(FAST_BLOCK_LIB_FILES) FORCE
@@ -99,23 +104,36 @@ $(BUILD)/5_cts.sha: $(BUILD)/4_place.sha FORCE
 	$(call stamp,$@,$< flow/cts.tcl $(FLOW_COMMON),$(LAYOUT_SETTINGS))
 $(BUILD)/6_route.sha: $(BUILD)/5_cts.sha FORCE
 	$(call stamp,$@,$< flow/route.tcl $(FLOW_COMMON),$(LAYOUT_SETTINGS))
+$(BUILD)/6_eco.sha: $(BUILD)/6_route.sha FORCE
+	$(call stamp,$@,$< flow/eco.tcl $(FLOW_COMMON),$(LAYOUT_SETTINGS))
+$(BUILD)/6_final.sha: $(BUILD)/6_eco.sha FORCE
+	$(call stamp,$@,$< flow/final.tcl flow/gds.py $(FLOW_COMMON),$(LAYOUT_SETTINGS) $(STD_GDS_FILES))
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.sha $(BUILD)/synth/$(BLOCK).v
 $(BUILD)/3_pdn.odb: $(BUILD)/3_pdn.sha $(BUILD)/2_floorplan.odb
 $(BUILD)/4_place.odb: $(BUILD)/4_place.sha $(BUILD)/3_pdn.odb
 $(BUILD)/5_cts.odb: $(BUILD)/5_cts.sha $(BUILD)/4_place.odb
 $(BUILD)/6_route.odb: $(BUILD)/6_route.sha $(BUILD)/5_cts.odb
+$(BUILD)/6_eco.odb: $(BUILD)/6_eco.sha $(BUILD)/6_route.odb
+$(BUILD)/6_final.odb: $(BUILD)/6_final.sha $(BUILD)/6_eco.odb
 
 $(BUILD)/%.odb:
 	@mkdir -p $(BUILD)/logs
 	/usr/bin/time -f "$*: %e s, %M kB" -o $(BUILD)/logs/$*.time $(call PNR_RUN,flow/$(word 2,$(subst _, ,$*)).tcl,$(BUILD)/logs/$*.log) > /dev/null
 	@cat $(BUILD)/logs/$*.time
 
-# Views of the slice for the top, one corner a session. The top's placement
-# takes them from the slice's placement, where clocks are ideal as in the
-# top's own; from its clock tree on it wants views of the routed slice
-# (VIEW_STAGE=6_route), which carry the slice's insertion delay.
-VIEW_STAGE ?= 4_place
+# The GDS of the filled block: the routed DEF with the cells' own layouts.
+# The SRAMs have none and stay empty cells.
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb
+	$(PYTHON_EXE) flow/gds.py $(BUILD)/6_final.def $@ --tech $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(STD_LEF_FILES) $(MACRO_LEF_FILES) $(BLOCK_LEF_FILES) \
+	  --cells $(STD_GDS_FILES) $(BLOCK_GDS_FILES) --black-box 'fakeram*' > $(BUILD)/logs/6_final_gds.log 2>&1
+
+# Views of the slice for the top, one corner a session, from the filled
+# block, so that they carry the slice's insertion delay. An early top
+# placement can take them from the slice's placement instead
+# (VIEW_STAGE=4_place), where clocks are ideal as in the top's own.
+VIEW_STAGE ?= 6_final
 export VIEW_STAGE
 ifeq ($(BLOCK),rbf_slice)
 $(BUILD)/views/rbf_slice.slow.lib: $(BUILD)/$(VIEW_STAGE).odb flow/views.tcl constraints/rbf_common.sdc
@@ -137,6 +155,8 @@ pdn: $(BUILD)/3_pdn.odb
 place: $(BUILD)/4_place.odb
 cts: $(BUILD)/5_cts.odb
 route: $(BUILD)/6_route.odb
+eco: $(BUILD)/6_eco.odb
+final: $(BUILD)/6_final.gds
 
 # Picture of the placed block: make image BLOCK=... [IMAGE_STAGE=4_place] [IMAGE_AREA="x0 y0 x1 y1"]
 IMAGE_STAGE ?= 4_place

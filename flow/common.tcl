@@ -98,6 +98,19 @@ proc stage_report {name} {
   }
 }
 
+# Timing of a routed stage on extracted wires, one read of them a corner.
+# Extraction drops the router's patches, so the stage is saved before.
+proc routed_report {name} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::build/$name.spef
+  foreach corner $::flow_corners {
+    read_spef -corner $corner $::build/$name.spef
+  }
+  stage_report $name
+  report_clock_skew >> $::build/reports/$name.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::build/reports/$name.rpt
+}
+
 # Standard cell area (taps included, fill left out), macro area and cell count
 proc cell_areas {} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]

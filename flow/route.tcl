@@ -21,7 +21,7 @@ stage_report 6_groute
 save_stage 6_groute
 
 detailed_route -output_drc $build/reports/6_route_drc.rpt -droute_end_iter 64 -verbose 0
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-check_placement
+check_antennas -report_file $build/reports/6_route_antenna.rpt
 run_hook after_route
 save_stage 6_route
+routed_report 6_route

@@ -16,6 +16,8 @@ if {$::clock_tree_built} {
 }
 if {[string match 6_* $::env(VIEW_STAGE)]} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/views.$corner.spef
+  read_spef $build/views.$corner.spef
 } else {
   estimate_parasitics -placement
 }

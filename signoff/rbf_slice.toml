@@ -4,7 +4,7 @@ design = "designs/rbf_slice.json"
 
 [files]
 synth = "build/rbf_slice/synth/rbf_slice.v"
-def = "build/rbf_slice/6_route.def"
+def = "build/rbf_slice/6_final.def"
 gds = "build/rbf_slice/6_final.gds"
 
 # macros and their simulation models

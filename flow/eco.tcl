@@ -1,0 +1,27 @@
+# Timing ECO on the routed block
+
+source flow/common.tcl
+source flow/$block.tcl
+
+set flow_corners {slow fast}
+set ::clock_tree_built 1
+load_stage 6_route
+set_propagated_clock [all_clocks]
+
+# Repair on the global routes; the router then redoes only the nets of the
+# cells that the repair added, sized or moved, and keeps every other wire
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+# Global routes read lower slews than extraction does (a hold buffer's input
+# at 357 ps against a limit of 320), so a margin is kept on them
+repair_design -slew_margin $eco_slew_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/6_eco_congestion.rpt
+detailed_route -output_drc $build/reports/6_eco_drc.rpt -verbose 0
+check_antennas -report_file $build/reports/6_eco_antenna.rpt
+
+run_hook after_eco
+save_stage 6_eco
+routed_report 6_eco
