@@ -98,6 +98,19 @@ proc stage_report {name} {
   }
 }
 
+# Timing of a routed stage on extracted wires, one read of them a corner.
+# Extraction drops the router's patches, so the stage is saved before.
+proc routed_report {name} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::build/$name.spef
+  foreach corner $::flow_corners {
+    read_spef -corner $corner $::build/$name.spef
+  }
+  stage_report $name
+  report_clock_skew >> $::build/reports/$name.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::build/reports/$name.rpt
+}
+
 # Standard cell area (taps included, fill left out), macro area and cell count
 proc cell_areas {} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -293,8 +306,13 @@ proc report_macro_supply_landing {file} {
 }
 
 # SRAM clock pins with the net that clocks them and the registers beside
-# them on that same (ungated) net
+# them on that same (ungated) net. Clock gates on that net are no peers: the
+# tree reaches them long before their registers.
 proc detach_macro_clocks {} {
+  set gates {}
+  foreach cell [get_cells -hierarchical * -filter "is_clock_gate == 1"] {
+    dict set gates [sta::sta_to_db_inst $cell] 1
+  }
   set found {}
   foreach inst [macros] {
     if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "rbf_slice"} {
@@ -307,7 +325,8 @@ proc detach_macro_clocks {} {
     set net [$iterm getNet]
     set peers {}
     foreach other [$net getITerms] {
-      if {[[$other getInst] getMaster] ne [$inst getMaster] && [[$other getMTerm] getName] eq "CLK"} {
+      if {[[$other getInst] getMaster] ne [$inst getMaster] && [[$other getMTerm] getName] eq "CLK"
+          && ![dict exists $gates [$other getInst]]} {
         lappend peers [$other getInst]
       }
     }
@@ -317,8 +336,10 @@ proc detach_macro_clocks {} {
   return $found
 }
 
-# Each SRAM clock pin goes onto the leaf net of the nearest register that
-# shared its clock net before the tree
+# Each SRAM clock pin gets a buffer of its own beside the leaf buffer of the
+# nearest register that shared its clock net before the tree, and of the
+# same cell. An SRAM clock pin loads 25 fF, as much as a whole leaf, and on a
+# leaf net it took the slew of its registers to 145 ps.
 proc attach_macro_clocks {detached} {
   foreach entry $detached {
     lassign $entry iterm peers
@@ -336,7 +357,25 @@ proc attach_macro_clocks {detached} {
     if {$best eq ""} {
       error "no register shares the clock of [[$iterm getInst] getName]"
     }
-    $iterm connect [[$best findITerm CLK] getNet]
-    puts [format "clock: %s on the leaf of %s, %.1f um away" [[$iterm getInst] getName] [$best getName] [microns $distance]]
+    set leaf [[$best findITerm CLK] getNet]
+    set leaf_buffer ""
+    foreach other [$leaf getITerms] {
+      if {[$other isOutputSignal]} {
+        set leaf_buffer [$other getInst]
+      }
+    }
+    if {$leaf_buffer eq ""} {
+      error "no clock buffer drives the leaf of [$best getName]"
+    }
+    foreach input [$leaf_buffer getITerms] {
+      if {[$input isInputSignal]} {
+        $iterm connect [$input getNet]
+      }
+    }
+    set macro [$iterm getInst]
+    insert_buffer -load_pins [get_pins [$macro getName]/[[$iterm getMTerm] getName]] \
+      -buffer_cell [[$leaf_buffer getMaster] getName] -buffer_name clock_sram -net_name clock_sram
+    puts [format "clock: %s beside leaf buffer %s of %s, %.1f um away" [$macro getName] [$leaf_buffer getName] \
+      [$best getName] [microns $distance]]
   }
 }

@@ -177,6 +177,9 @@ proc write_power_sources {file} {
   puts "power: $bumps bumps, [llength [dict get $points VDD]] VDD and [llength [dict get $points VSS]] VSS source points"
 }
 
+# Ports
+set port_buffer BUFx4_ASAP7_75t_R
+
 # Clock tree: one tree for the top's registers and the eight slice clock
 # pins, which it balances against each slice's insertion delay from its view
 set cts_root_buffer BUFx12f_ASAP7_75t_R
@@ -188,3 +191,10 @@ set hold_margin 3
 
 # Routing: a quarter of each layer's tracks is kept back for the router
 set route_adjustment 0.25
+
+# ECO: share of each slew limit kept in hand on global routes
+set eco_slew_margin 15
+
+# Fill
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

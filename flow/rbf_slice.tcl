@@ -12,6 +12,11 @@ set east_channel 12.0
 # Rows stop this far from a macro
 set macro_halo 1.0
 
+# The capture registers take a strip down the middle of each channel. The
+# placer keeps every other cell out of a region, and the macros' input logic,
+# hold buffers and clock buffers need the rows beside the pins.
+set capture_strip 4.0
+
 # A gap between the stacked tag arrays, so that the upper one's lowest pins
 # can be reached clear of the lower one's obstruction
 set tag_gap 1.08
@@ -98,6 +103,63 @@ proc place_block_macros {} {
   }
 }
 
+# Each cache's capture register and BIST mismatch flops stay in the pin
+# channel of the macro whose output they take: capture_data bits 128m to
+# 128m+127 come from data macro m, capture_tag from the cache's tag macro.
+# Left free, the placer draws them toward the line buffer and out of the
+# channels, and the read data then crosses the macro row on M5 and M6.
+proc place_block_regions {} {
+  set block [ord::get_db_block]
+  lassign [master_size $::data_master] - data_height
+  set channels {}
+  foreach inst [macros] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {![regexp {^g_array\[(\d)\]\.u_array\.(?:g_data\[(\d)\]\.u_data|u_tag)\.u_macro$} $name -> cache macro]} {
+      continue
+    }
+    if {$macro eq ""} {
+      set macro 4
+    }
+    set box [$inst getBBox]
+    set channel [expr {$macro == 4 ? $::east_channel : $::pin_channel}]
+    if {[$inst getOrient] eq "MY"} {
+      set x0 [expr {[$box xMax] + [dbu [expr {($channel - $::capture_strip) / 2}]]}]
+    } else {
+      set x0 [expr {[$box xMin] - [dbu [expr {($channel + $::capture_strip) / 2}]]}]
+    }
+    set x1 [expr {$x0 + [dbu $::capture_strip]}]
+    dict lappend channels "$x0 $x1" "$cache $macro"
+  }
+  set members {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {[regexp {^g_array\[(\d)\]\.u_array\.capture_data\[(\d+)\]} $name -> cache bit]} {
+      dict lappend members "$cache [expr {$bit / 128}]" $inst
+    } elseif {[regexp {^g_array\[(\d)\]\.u_array\.capture_tag\[} $name -> cache]} {
+      dict lappend members "$cache 4" $inst
+    } elseif {[regexp {^g_array\[(\d)\]\.u_array\.bist_mismatch\[(\d)\]} $name -> cache macro]} {
+      dict lappend members "$cache $macro" $inst
+    }
+  }
+  set index 0
+  dict for {span macros} $channels {
+    lassign $span x0 x1
+    set region [odb::dbRegion_create $block "capture_$index"]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $x0 0 $x1 [dbu [expr {$data_height + 2 * $::macro_halo}]]
+    set group [odb::dbGroup_create $region "capture_$index"]
+    set count 0
+    foreach key $macros {
+      foreach inst [dict get $members $key] {
+        $group addInst $inst
+        incr count
+      }
+    }
+    puts [format "regions: capture_%d at x %.2f-%.2f um holds %d registers" $index [microns $x0] [microns $x1] $count]
+    incr index
+  }
+}
+
 proc block_pin_groups {} {
   set core [[ord::get_db_block] getCoreArea]
   set width [microns [$core dx]]
@@ -154,6 +216,9 @@ set scan_chains {{clk 4 0}}
 # Placement
 set place_density 0.60
 
+# Ports
+set port_buffer BUFx4_ASAP7_75t_R
+
 # Clock tree
 set cts_root_buffer BUFx12f_ASAP7_75t_R
 set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
@@ -166,3 +231,10 @@ set hold_margin 3
 
 # Routing: a quarter of each layer's tracks is kept back for the router
 set route_adjustment 0.25
+
+# ECO: share of each slew limit kept in hand on global routes
+set eco_slew_margin 15
+
+# Fill
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
