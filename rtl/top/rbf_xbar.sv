@@ -62,9 +62,10 @@ module rbf_xbar
   // grant schedule, stage 0 is the grant register
   logic [SCHEDULE_DEPTH-1:0][CHANNELS-1:0][SLICES-1:0] schedule;
   logic [CHANNELS-1:0][SLICES-1:0] due;
-  logic [SLICES-1:0] slice_granted;
 
-  // grants beside each slice
+  // grants, registered at the crossbar and again beside each slice
+  logic [SLICES-1:0]                grant_issued;
+  logic [SLICES-1:0][1:0]           grant_issued_channel;
   logic [SLICES-1:0]                grant_side;
   logic [SLICES-1:0][1:0]           grant_side_channel;
 
@@ -73,7 +74,6 @@ module rbf_xbar
     logic       transport_clk;
     beat_t      ingress_q;
     beat_t      transport_q;
-    logic [1:0] grant_channel;
 
     rbf_clock_gate u_ingress_gate (
       .clk(clk),
@@ -119,26 +119,6 @@ module rbf_xbar
     end
 
     assign transport_beat[s] = transport_q;
-
-    // channel of this slice's grant, if any
-    always_comb begin
-      grant_channel = '0;
-      for (int c = 0; c < CHANNELS; c++) begin
-        if (schedule[0][c][s]) begin
-          grant_channel = 2'(c);
-        end
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        grant_side[s] <= 1'b0;
-        grant_side_channel[s] <= '0;
-      end else begin
-        grant_side[s] <= slice_granted[s];
-        grant_side_channel[s] <= grant_channel;
-      end
-    end
   end
 
   assign flush_grant = grant_side;
@@ -146,13 +126,6 @@ module rbf_xbar
   assign slice_busy = ingress_busy;
 
   assign due = schedule[SCHEDULE_DEPTH-1];
-
-  always_comb begin
-    slice_granted = '0;
-    for (int c = 0; c < CHANNELS; c++) begin
-      slice_granted = slice_granted | schedule[0][c];
-    end
-  end
 
   // returned grants
   logic [SLICES-1:0]   slice_returned;
@@ -207,6 +180,37 @@ module rbf_xbar
         if (|grant[c]) begin
           above_last[c] <= ~((grant[c] << 1) - SLICES'(1));
         end
+      end
+    end
+  end
+
+  // Grant output stage. The issue register holds the grant of schedule[0]
+  // once more, one wire a bit, so that the stage after it can stand beside
+  // its slice and the long wire between them gets a whole cycle. The slice
+  // still sees the grant on edge g+2.
+  for (genvar s = 0; s < SLICES; s++) begin : g_grant
+    logic [1:0] grant_channel;
+
+    always_comb begin
+      grant_channel = '0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (grant[c][s]) begin
+          grant_channel = 2'(c);
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        grant_issued[s] <= 1'b0;
+        grant_issued_channel[s] <= '0;
+        grant_side[s] <= 1'b0;
+        grant_side_channel[s] <= '0;
+      end else begin
+        grant_issued[s] <= granted[s];
+        grant_issued_channel[s] <= grant_channel;
+        grant_side[s] <= grant_issued[s];
+        grant_side_channel[s] <= grant_issued_channel[s];
       end
     end
   end
