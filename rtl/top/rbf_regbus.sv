@@ -2,7 +2,8 @@
 //
 // The top's registers answer on the edge after the request, and so does any
 // unmapped address. A slice access goes out through a register beside the
-// slice, and the slice's answer comes back through another one.
+// slice. The slice's answer comes back through a register beside the slice
+// and another one at the bus, since the slices stand up to 600 um from it.
 module rbf_regbus
   import rbf_pkg::*;
 (
@@ -111,6 +112,8 @@ module rbf_regbus
   logic [SLICES-1:0]       write_q;
   logic [SLICES-1:0][7:0]  addr_q;
   logic [SLICES-1:0][31:0] wdata_q;
+  logic [SLICES-1:0]       ack_side;
+  logic [SLICES-1:0][31:0] rdata_side;
   logic [SLICES-1:0]       ack_q;
   logic [SLICES-1:0][31:0] rdata_q;
 
@@ -120,11 +123,14 @@ module rbf_regbus
       write_q <= '0;
       addr_q <= '0;
       wdata_q <= '0;
+      ack_side <= '0;
+      rdata_side <= '0;
       ack_q <= '0;
       rdata_q <= '0;
     end else begin
       req_q <= slice_select;
-      ack_q <= rbus_ack;
+      ack_side <= rbus_ack;
+      ack_q <= ack_side;
       for (int s = 0; s < SLICES; s++) begin
         if (slice_select[s]) begin
           write_q[s] <= bus_write;
@@ -132,7 +138,10 @@ module rbf_regbus
           wdata_q[s] <= bus_wdata;
         end
         if (rbus_ack[s]) begin
-          rdata_q[s] <= rbus_rdata[s];
+          rdata_side[s] <= rbus_rdata[s];
+        end
+        if (ack_side[s]) begin
+          rdata_q[s] <= rdata_side[s];
         end
       end
     end
