@@ -195,7 +195,7 @@ module rbf_cluster
   logic [SLICES-1:0][31:0]               slice_rbus_wdata;
   logic [SLICES-1:0]                     slice_rbus_ack;
   logic [SLICES-1:0][31:0]               slice_rbus_rdata;
-  logic start;
+  logic [SLICES-1:0]                     slice_ctx_start;
 
   // register port and bus
   logic                      bus_req;
@@ -266,7 +266,7 @@ module rbf_cluster
     .ctx_ready(ctx_ready),
     .ctx_id(ctx_id),
     .ctx_done(ctx_done),
-    .ctx_start(start),
+    .ctx_start(slice_ctx_start),
     .bist_busy(slice_bist_busy),
     .slice_busy(slice_busy),
     .crossbar_idle(crossbar_idle),
@@ -348,7 +348,7 @@ module rbf_cluster
     .fill_ready(slice_fill_ready[0]),
     .fill_addr(slice_fill_addr[0]),
     .fill_data(slice_fill_data[0]),
-    .ctx_start(start),
+    .ctx_start(slice_ctx_start[0]),
     .flush_busy(slice_flush_busy[0]),
     .bist_busy(slice_bist_busy[0]),
     .slot_bank(slice_slot_bank[0]),
@@ -383,7 +383,7 @@ module rbf_cluster
     .fill_ready(slice_fill_ready[1]),
     .fill_addr(slice_fill_addr[1]),
     .fill_data(slice_fill_data[1]),
-    .ctx_start(start),
+    .ctx_start(slice_ctx_start[1]),
     .flush_busy(slice_flush_busy[1]),
     .bist_busy(slice_bist_busy[1]),
     .slot_bank(slice_slot_bank[1]),
@@ -418,7 +418,7 @@ module rbf_cluster
     .fill_ready(slice_fill_ready[2]),
     .fill_addr(slice_fill_addr[2]),
     .fill_data(slice_fill_data[2]),
-    .ctx_start(start),
+    .ctx_start(slice_ctx_start[2]),
     .flush_busy(slice_flush_busy[2]),
     .bist_busy(slice_bist_busy[2]),
     .slot_bank(slice_slot_bank[2]),
@@ -453,7 +453,7 @@ module rbf_cluster
     .fill_ready(slice_fill_ready[3]),
     .fill_addr(slice_fill_addr[3]),
     .fill_data(slice_fill_data[3]),
-    .ctx_start(start),
+    .ctx_start(slice_ctx_start[3]),
     .flush_busy(slice_flush_busy[3]),
     .bist_busy(slice_bist_busy[3]),
     .slot_bank(slice_slot_bank[3]),
@@ -488,7 +488,7 @@ module rbf_cluster
     .fill_ready(slice_fill_ready[4]),
     .fill_addr(slice_fill_addr[4]),
     .fill_data(slice_fill_data[4]),
-    .ctx_start(start),
+    .ctx_start(slice_ctx_start[4]),
     .flush_busy(slice_flush_busy[4]),
     .bist_busy(slice_bist_busy[4]),
     .slot_bank(slice_slot_bank[4]),
@@ -523,7 +523,7 @@ module rbf_cluster
     .fill_ready(slice_fill_ready[5]),
     .fill_addr(slice_fill_addr[5]),
     .fill_data(slice_fill_data[5]),
-    .ctx_start(start),
+    .ctx_start(slice_ctx_start[5]),
     .flush_busy(slice_flush_busy[5]),
     .bist_busy(slice_bist_busy[5]),
     .slot_bank(slice_slot_bank[5]),
@@ -558,7 +558,7 @@ module rbf_cluster
     .fill_ready(slice_fill_ready[6]),
     .fill_addr(slice_fill_addr[6]),
     .fill_data(slice_fill_data[6]),
-    .ctx_start(start),
+    .ctx_start(slice_ctx_start[6]),
     .flush_busy(slice_flush_busy[6]),
     .bist_busy(slice_bist_busy[6]),
     .slot_bank(slice_slot_bank[6]),
@@ -593,7 +593,7 @@ module rbf_cluster
     .fill_ready(slice_fill_ready[7]),
     .fill_addr(slice_fill_addr[7]),
     .fill_data(slice_fill_data[7]),
-    .ctx_start(start),
+    .ctx_start(slice_ctx_start[7]),
     .flush_busy(slice_flush_busy[7]),
     .bist_busy(slice_bist_busy[7]),
     .slot_bank(slice_slot_bank[7]),

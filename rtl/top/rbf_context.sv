@@ -1,8 +1,8 @@
 // Context command port, start broadcast and end of flush
 //
 // A command is taken into the input register on the edge where ctx_valid and
-// ctx_ready are both high, and the start register drives ctx_start of every
-// slice on the next edge. The flush ends when the slices and the crossbar
+// ctx_ready are both high, and on the next edge a start register beside each
+// slice drives its ctx_start. The flush ends when the slices and the crossbar
 // have been quiet for one cycle, but not before the slices' reports have had
 // time to show the start.
 module rbf_context
@@ -16,7 +16,7 @@ module rbf_context
   input  logic [7:0]        ctx_id,
   output logic              ctx_done,
 
-  output logic              ctx_start,
+  output logic [SLICES-1:0] ctx_start,
   input  logic [SLICES-1:0] bist_busy,
   input  logic [SLICES-1:0] slice_busy,
   input  logic              crossbar_idle,
@@ -33,7 +33,7 @@ module rbf_context
 
   logic                accept;
   logic                accepted;
-  logic                start;
+  logic [SLICES-1:0]   start;
   logic                ready;
   logic                running_q;
   logic [3:0]          settle_count;
@@ -55,15 +55,17 @@ module rbf_context
     end
   end
 
-  // input register and start broadcast
+  // Input register and start broadcast. Each slice has its own copy of the
+  // start register, placed beside it, because one register cannot reach
+  // both ends of the column within the slice's input budget.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       accepted <= 1'b0;
-      start <= 1'b0;
+      start <= '0;
       id_q <= '0;
     end else begin
       accepted <= accept;
-      start <= accepted;
+      start <= {SLICES{accepted}};
       if (accept) begin
         id_q <= ctx_id;
       end
@@ -106,16 +108,16 @@ module rbf_context
   // A command taken into the input register on edge E loads the start
   // register on edge E+1, exactly once. The checks sample registers only, so
   // they do not depend on how a testbench drives ctx_valid.
-  assert property (@(posedge clk) disable iff (!rst_n) accepted |=> start)
+  assert property (@(posedge clk) disable iff (!rst_n) accepted |=> &start)
     else $error("rbf_context: accepted command gave no start");
 
-  assert property (@(posedge clk) disable iff (!rst_n) start |-> $past(accepted))
+  assert property (@(posedge clk) disable iff (!rst_n) |start |-> $past(accepted))
     else $error("rbf_context: start without an accepted command");
 
   assert property (@(posedge clk) disable iff (!rst_n) accepted |=> !accepted)
     else $error("rbf_context: command accepted on two edges in a row");
 
-  assert property (@(posedge clk) disable iff (!rst_n) start |=> !start)
+  assert property (@(posedge clk) disable iff (!rst_n) |start |=> !start)
     else $error("rbf_context: start longer than one cycle");
 `endif
 
