@@ -27,6 +27,11 @@ tap_short_rows $::env(TAP_CELL)
 
 swap_scan_flops test_scan_en
 
+# Regions for registers that must stand beside a macro, on the scan flops
+if {[info procs block_regions] ne ""} {
+  block_regions
+}
+
 run_hook after_floorplan
 save_stage 2_floorplan
 stage_report 2_floorplan

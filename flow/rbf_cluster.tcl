@@ -57,6 +57,73 @@ proc place_block_macros {} {
   }
 }
 
+# Registers that drive a slice's inputs on its east edge stand in a band of
+# the spine beside the slice, in a region of their own. Without it the
+# placer pulls a register with one wire to the slice and several to the
+# crossbar or the bus next to these, and the slice's input budget cannot
+# cover the way back. The region is a fence to other cells, clock and hold
+# buffers too, so it stays narrow and leaves out the registers that take
+# the slice's outputs, whose fan-out runs deep into the spine.
+set side_band 10.0
+
+# Registers whose data output drives the net, also through inverters and
+# buffers
+proc driving_registers {net {depth 2}} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(SDFH|DFF)} $master]} {
+      lappend found $inst
+    } elseif {$depth > 0 && [regexp {^(INV|BUF)} $master]} {
+      set input [[$inst findITerm A] getNet]
+      if {$input ne "NULL"} {
+        lappend found {*}[driving_registers $input [expr {$depth - 1}]]
+      }
+    }
+  }
+  return $found
+}
+
+proc block_regions {} {
+  set block [ord::get_db_block]
+  lassign [slice_size] slice_width slice_height
+  foreach inst [macros] {
+    if {[[$inst getMaster] getName] ne $::slice_master} {
+      continue
+    }
+    set name [$inst getName]
+    lassign [slice_origin [regsub {.*_} $name {}]] x y
+    set middle [expr {[lindex [$inst getLocation] 0] + [dbu $slice_width] / 2}]
+    set registers {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] ne "SIGNAL"
+          || [[$iterm getMTerm] getName] in {clk rst_n test_mode test_scan_en}} {
+        continue
+      }
+      lassign [$iterm getAvgXY] - pin_x
+      if {$pin_x > $middle} {
+        lappend registers {*}[driving_registers $net]
+      }
+    }
+    set registers [lsort -unique $registers]
+
+    set east [expr {$x + $slice_width + $::macro_halo}]
+    set region [odb::dbRegion_create $block ${name}_side]
+    odb::dbBox_create $region [dbu $east] [dbu $y] [dbu [expr {$east + $::side_band}]] [dbu [expr {$y + $slice_height}]]
+    $region setRegionType INCLUSIVE
+    set group [odb::dbGroup_create $region ${name}_side]
+    foreach register $registers {
+      $group addInst $register
+    }
+    puts "regions: [llength $registers] registers beside $name"
+  }
+}
+
 proc block_pin_groups {} {
   set core [[ord::get_db_block] getCoreArea]
   set width [microns [$core dx]]
