@@ -12,8 +12,9 @@ load_stage 4_place
 set macro_clocks [detach_macro_clocks]
 
 set_wire_rc -clock -layer M5
+set distance [expr {[info exists cts_buffer_distance] ? [list -distance_between_buffers $cts_buffer_distance] : {}}]
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable \
-  -max_skew $cts_max_skew
+  -max_skew $cts_max_skew {*}$distance
 attach_macro_clocks $macro_clocks
 
 # Port budgets count from the mean arrival of the built tree

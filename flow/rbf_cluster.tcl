@@ -245,9 +245,15 @@ proc write_power_sources {file} {
 }
 
 # Clock tree: one tree for the top's registers and the eight slice clock
-# pins, which it balances against each slice's insertion delay from its view
-set cts_root_buffer BUFx12f_ASAP7_75t_R
-set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+# pins, which it balances against each slice's insertion delay from its view.
+# The top's registers wait for the slices' own trees, so every picosecond
+# of the way to the farthest slice pin comes back on all of them, and the
+# 5% derates on that latency cost hold at every port. Large buffers up to
+# 120 um apart took the slice pins from 510 to 415 ps and the mean arrival
+# from 860 to 736 ps at the slow corner.
+set cts_root_buffer BUFx24_ASAP7_75t_R
+set cts_buffers {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+set cts_buffer_distance 120
 # Skew target across the cluster, the slices' own trees included
 set cts_max_skew 120
 # Hold margin as in the slice
