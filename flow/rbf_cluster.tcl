@@ -5,13 +5,18 @@ set slice_master rbf_slice
 set slice_count 8
 
 # West strip for the fill port registers, spine for ingress, transport and
-# crossbar, channels between slices, and margins at the south and north. The
-# channel and the margin are whole rows (0.27 um), as is the slice, so that
-# every slice lands on the row grid and the channels stay under 12 um.
-set strip_width 20.0
+# crossbar, channels between slices, and margins at the south and north.
+# The slice's pins sit on its own M4 and M5 tracks (0.048 um pitch), so each
+# slice origin must lie on the top's tracks as well as on its rows: y on a
+# multiple of 2.16 um (rows of 0.27, M4 tracks of 0.048) and x on a multiple
+# of 0.432 um (sites of 0.054, M5 tracks of 0.048). With a channel of
+# 11.88 um and a margin of 10.26 um six of the eight slices had their east
+# and west pins between the top's tracks. The channel of 10.26 um makes the
+# slice pitch 153.36 um, 71 steps of 2.16.
+set strip_width 20.304
 set spine_width 64.0
-set slice_channel 11.88
-set margin 10.26
+set slice_channel 10.26
+set margin 10.80
 
 # Rows stop this far from a slice
 set macro_halo 1.0
