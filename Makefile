@@ -74,7 +74,7 @@ define stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stage inputs changed: $(1)"; fi
 endef
 
-.PHONY: FORCE synth floorplan pdn place cts route views image floorplan-check floorplan-check-negative pnr-script
+.PHONY: FORCE synth floorplan pdn place cts route gds views image floorplan-check floorplan-check-negative pnr-script
 
 # Synthesis
 $(BUILD)/synth/inputs.sha: $(BLOCK_LIB_FILES) $(FAST_BLOCK_LIB_FILES) FORCE
@@ -137,6 +137,26 @@ pdn: $(BUILD)/3_pdn.odb
 place: $(BUILD)/4_place.odb
 cts: $(BUILD)/5_cts.odb
 route: $(BUILD)/6_route.odb
+
+# GDS of the routed block, with the cells', the SRAMs' and the slice's
+# layouts by reference
+STD_GDS_FILES := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+ifeq ($(BLOCK),rbf_slice)
+  BLOCK_GDS_FILES :=
+else
+  BLOCK_GDS_FILES := build/rbf_slice/6_final.gds
+build/rbf_slice/6_final.gds: FORCE
+	$(MAKE) BLOCK=rbf_slice $@
+endif
+GDS_BLACK_BOXES := fakeram*
+PYTHON_EXE ?= python3
+
+$(BUILD)/6_final.gds: $(BUILD)/6_route.odb $(BLOCK_GDS_FILES) flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $(PLATFORM_DIR)/KLayout/asap7.lyt $(BUILD)/6_route.def $@ \
+	  --lef $(TECH_LEF) $(STD_LEF_FILES) $(MACRO_LEF_FILES) $(BLOCK_LEF_FILES) \
+	  --gds $(STD_GDS_FILES) $(BLOCK_GDS_FILES) --black-box $(GDS_BLACK_BOXES) 2>&1 | tee $(BUILD)/logs/gds.log
+
+gds: $(BUILD)/6_final.gds
 
 # Picture of the placed block: make image BLOCK=... [IMAGE_STAGE=4_place] [IMAGE_AREA="x0 y0 x1 y1"]
 IMAGE_STAGE ?= 4_place
