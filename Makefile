@@ -74,7 +74,7 @@ define stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stage inputs changed: $(1)"; fi
 endef
 
-.PHONY: FORCE synth floorplan pdn place cts route gds views image floorplan-check floorplan-check-negative pnr-script
+.PHONY: FORCE synth floorplan pdn place cts route gds power-sources views image floorplan-check floorplan-check-negative pnr-script
 
 # Synthesis
 $(BUILD)/synth/inputs.sha: $(BLOCK_LIB_FILES) $(FAST_BLOCK_LIB_FILES) FORCE
@@ -137,6 +137,13 @@ pdn: $(BUILD)/3_pdn.odb
 place: $(BUILD)/4_place.odb
 cts: $(BUILD)/5_cts.odb
 route: $(BUILD)/6_route.odb
+
+# Bump feed points for the IR check, written by the power grid stage. The
+# sign-off configuration includes the committed copy, and its rebuilt check
+# holds that copy to the one the flow writes: renew it after a floorplan
+# change with make BLOCK=rbf_cluster power-sources
+power-sources: $(BUILD)/3_pdn.odb
+	cp $(BUILD)/power_sources.toml signoff/$(BLOCK).power.toml
 
 # GDS of the routed block, with the cells', the SRAMs' and the slice's
 # layouts by reference

@@ -1,5 +1,5 @@
 # RBF cluster top level: sign-off configuration
-include = "signoff/rbf_cluster.limits.toml"
+include = ["signoff/rbf_cluster.limits.toml", "signoff/rbf_cluster.power.toml"]
 design = "design.json"
 
 [files]
@@ -43,6 +43,11 @@ hold = { test_scan_en = 0, test_mode = 0 }
 ports = ["test_scan_in*", "test_scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after placement"
+
+# bumps as the power grid stage writes them (make BLOCK=rbf_cluster power-sources)
+[[rebuilt]]
+committed = "signoff/rbf_cluster.power.toml"
+built = "build/rbf_cluster/power_sources.toml"
 
 [power]
 workload = "test=virus"
