@@ -386,7 +386,12 @@ Cluster
 ~~~~~~~
 
 The eight slices stand in one column on the west, all R0, ``u_slice_0`` at the
-bottom, with channels of at most 12 um between them. The spine east of the
+bottom, with channels of at most 12 um between them. A slice's pins lie on its
+own M4 and M5 tracks (0.048 um), so every slice origin must lie on the top's
+tracks as well as on its rows: y on a multiple of 2.16 um and x on a multiple
+of 0.432 um. The channels are therefore 10.26 um, the margins 10.80 um and the
+west strip 20.304 um wide. The registers that drive a slice's east inputs
+stand in a 10 um band of the spine beside it. The spine east of the
 column holds the ingress registers beside each slice, the transport stages, and
 the crossbar at mid-height, where the write channels leave. A strip along the
 west edge holds the fill registers. The cluster's height is eight slice die
