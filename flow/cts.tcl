@@ -27,6 +27,9 @@ estimate_parasitics -placement
 repair_clock_nets
 estimate_parasitics -placement
 repair_timing -setup
+if {[info exists hold_cells]} {
+  unset_dont_use [get_lib_cells $hold_cells]
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -263,6 +263,11 @@ set cts_buffer_distance 120
 set cts_max_skew 120
 # Hold margin as in the slice
 set hold_margin 3
+# The ports' hold comes from the derates on the clock latency, up to 140 ps
+# on 2,300 fill bits at the slow corner, and with buffers alone the repair
+# stopped at its cell limit 130 ps short. The kit's hold cells, barred with
+# the other narrow cells everywhere else, close it with about as many cells.
+set hold_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}
 
 # Routing: a quarter of each layer's tracks is kept back for the router
 set route_adjustment 0.25

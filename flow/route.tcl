@@ -12,6 +12,9 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 global_route -congestion_report_file $build/reports/6_congestion.rpt -allow_congestion
 estimate_parasitics -global_routing
 repair_timing -setup
+if {[info exists hold_cells]} {
+  unset_dont_use [get_lib_cells $hold_cells]
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -start_incremental
