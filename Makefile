@@ -79,7 +79,7 @@ define stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stage inputs changed: $(1)"; fi
 endef
 
-.PHONY: FORCE synth floorplan pdn place cts route eco final views image floorplan-check floorplan-check-negative pnr-script
+.PHONY: FORCE synth floorplan pdn place cts route eco final gds power-sources views image floorplan-check floorplan-check-negative pnr-script
 
 # Synthesis
 $(BUILD)/synth/inputs.sha: $(BLOCK_LIB_FILES) $(FAST_BLOCK_LIB_FILES) FORCE
@@ -157,6 +157,22 @@ cts: $(BUILD)/5_cts.odb
 route: $(BUILD)/6_route.odb
 eco: $(BUILD)/6_eco.odb
 final: $(BUILD)/6_final.gds
+
+# Bump feed points for the IR check, written by the power grid stage. The
+# sign-off configuration includes the committed copy, and its rebuilt check
+# holds that copy to the one the flow writes: renew it after a floorplan
+# change with make BLOCK=rbf_cluster power-sources
+power-sources: $(BUILD)/3_pdn.odb
+	cp $(BUILD)/power_sources.toml signoff/$(BLOCK).power.toml
+
+# The top's GDS takes the slice's by reference
+ifneq ($(BLOCK),rbf_slice)
+build/rbf_slice/6_final.gds: FORCE
+	$(MAKE) BLOCK=rbf_slice $@
+$(BUILD)/6_final.gds: build/rbf_slice/6_final.gds
+endif
+
+gds: $(BUILD)/6_final.gds
 
 # Picture of the placed block: make image BLOCK=... [IMAGE_STAGE=4_place] [IMAGE_AREA="x0 y0 x1 y1"]
 IMAGE_STAGE ?= 4_place

@@ -30,6 +30,11 @@ if {[info procs place_block_regions] ne ""} {
   place_block_regions
 }
 
+# Regions for registers that must stand beside a macro, on the scan flops
+if {[info procs block_regions] ne ""} {
+  block_regions
+}
+
 run_hook after_floorplan
 save_stage 2_floorplan
 stage_report 2_floorplan

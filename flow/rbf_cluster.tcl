@@ -5,13 +5,18 @@ set slice_master rbf_slice
 set slice_count 8
 
 # West strip for the fill port registers, spine for ingress, transport and
-# crossbar, channels between slices, and margins at the south and north. The
-# channel and the margin are whole rows (0.27 um), as is the slice, so that
-# every slice lands on the row grid and the channels stay under 12 um.
-set strip_width 20.0
+# crossbar, channels between slices, and margins at the south and north.
+# The slice's pins sit on its own M4 and M5 tracks (0.048 um pitch), so each
+# slice origin must lie on the top's tracks as well as on its rows: y on a
+# multiple of 2.16 um (rows of 0.27, M4 tracks of 0.048) and x on a multiple
+# of 0.432 um (sites of 0.054, M5 tracks of 0.048). With a channel of
+# 11.88 um and a margin of 10.26 um six of the eight slices had their east
+# and west pins between the top's tracks. The channel of 10.26 um makes the
+# slice pitch 153.36 um, 71 steps of 2.16.
+set strip_width 20.304
 set spine_width 64.0
-set slice_channel 11.88
-set margin 10.26
+set slice_channel 10.26
+set margin 10.80
 
 # Rows stop this far from a slice
 set macro_halo 1.0
@@ -54,6 +59,73 @@ proc place_block_macros {} {
   }
   foreach inst [macros] {
     $inst setPlacementStatus FIRM
+  }
+}
+
+# Registers that drive a slice's inputs on its east edge stand in a band of
+# the spine beside the slice, in a region of their own. Without it the
+# placer pulls a register with one wire to the slice and several to the
+# crossbar or the bus next to these, and the slice's input budget cannot
+# cover the way back. The region is a fence to other cells, clock and hold
+# buffers too, so it stays narrow and leaves out the registers that take
+# the slice's outputs, whose fan-out runs deep into the spine.
+set side_band 10.0
+
+# Registers whose data output drives the net, also through inverters and
+# buffers
+proc driving_registers {net {depth 2}} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(SDFH|DFF)} $master]} {
+      lappend found $inst
+    } elseif {$depth > 0 && [regexp {^(INV|BUF)} $master]} {
+      set input [[$inst findITerm A] getNet]
+      if {$input ne "NULL"} {
+        lappend found {*}[driving_registers $input [expr {$depth - 1}]]
+      }
+    }
+  }
+  return $found
+}
+
+proc block_regions {} {
+  set block [ord::get_db_block]
+  lassign [slice_size] slice_width slice_height
+  foreach inst [macros] {
+    if {[[$inst getMaster] getName] ne $::slice_master} {
+      continue
+    }
+    set name [$inst getName]
+    lassign [slice_origin [regsub {.*_} $name {}]] x y
+    set middle [expr {[lindex [$inst getLocation] 0] + [dbu $slice_width] / 2}]
+    set registers {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] ne "SIGNAL"
+          || [[$iterm getMTerm] getName] in {clk rst_n test_mode test_scan_en}} {
+        continue
+      }
+      lassign [$iterm getAvgXY] - pin_x
+      if {$pin_x > $middle} {
+        lappend registers {*}[driving_registers $net]
+      }
+    }
+    set registers [lsort -unique $registers]
+
+    set east [expr {$x + $slice_width + $::macro_halo}]
+    set region [odb::dbRegion_create $block ${name}_side]
+    odb::dbBox_create $region [dbu $east] [dbu $y] [dbu [expr {$east + $::side_band}]] [dbu [expr {$y + $slice_height}]]
+    $region setRegionType INCLUSIVE
+    set group [odb::dbGroup_create $region ${name}_side]
+    foreach register $registers {
+      $group addInst $register
+    }
+    puts "regions: [llength $registers] registers beside $name"
   }
 }
 
@@ -181,13 +253,24 @@ proc write_power_sources {file} {
 set port_buffer BUFx4_ASAP7_75t_R
 
 # Clock tree: one tree for the top's registers and the eight slice clock
-# pins, which it balances against each slice's insertion delay from its view
-set cts_root_buffer BUFx12f_ASAP7_75t_R
-set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+# pins, which it balances against each slice's insertion delay from its view.
+# The top's registers wait for the slices' own trees, so every picosecond
+# of the way to the farthest slice pin comes back on all of them, and the
+# 5% derates on that latency cost hold at every port. Large buffers up to
+# 120 um apart took the slice pins from 510 to 415 ps and the mean arrival
+# from 860 to 736 ps at the slow corner.
+set cts_root_buffer BUFx24_ASAP7_75t_R
+set cts_buffers {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+set cts_buffer_distance 120
 # Skew target across the cluster, the slices' own trees included
 set cts_max_skew 120
 # Hold margin as in the slice
 set hold_margin 3
+# The ports' hold comes from the derates on the clock latency, up to 140 ps
+# on 2,300 fill bits at the slow corner, and with buffers alone the repair
+# stopped at its cell limit 130 ps short. The kit's hold cells, barred with
+# the other narrow cells everywhere else, close it with about as many cells.
+set hold_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}
 
 # Routing: a quarter of each layer's tracks is kept back for the router
 set route_adjustment 0.25

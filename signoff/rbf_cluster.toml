@@ -1,10 +1,10 @@
 # RBF cluster top level: sign-off configuration
-include = "signoff/rbf_cluster.limits.toml"
+include = ["signoff/rbf_cluster.limits.toml", "signoff/rbf_cluster.power.toml"]
 design = "design.json"
 
 [files]
 synth = "build/rbf_cluster/synth/rbf_cluster.v"
-def = "build/rbf_cluster/6_route.def"
+def = "build/rbf_cluster/6_final.def"
 gds = "build/rbf_cluster/6_final.gds"
 
 # the slice partition, hardened once and placed eight times
@@ -43,6 +43,11 @@ hold = { test_scan_en = 0, test_mode = 0 }
 ports = ["test_scan_in*", "test_scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after placement"
+
+# bumps as the power grid stage writes them (make BLOCK=rbf_cluster power-sources)
+[[rebuilt]]
+committed = "signoff/rbf_cluster.power.toml"
+built = "build/rbf_cluster/power_sources.toml"
 
 [power]
 workload = "test=virus"
