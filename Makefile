@@ -180,6 +180,48 @@ floorplan-check-negative: $(BUILD)/4_place.odb
 	done
 	@echo "floorplan check failed on both bad inputs, as it must"
 
+# Our own checks of the targets that the sign-off leaves out, on one stage of
+# each level: make flat-timing [CHECKS_STAGE=5_cts] [SLICE_CHECKS_STAGE=...]
+CHECKS_STAGE ?= 6_route
+SLICE_CHECKS_STAGE ?= $(CHECKS_STAGE)
+CLUSTER_CHECKS_STAGE ?= $(CHECKS_STAGE)
+CHECKS_THREADS ?= 4
+CHECKS_TIMEOUT ?= 1800
+CHECKS_OUT := build/checks
+LEVEL_STAGE = $(if $(filter rbf_slice,$(BLOCK)),$(SLICE_CHECKS_STAGE),$(CLUSTER_CHECKS_STAGE))
+CHECKS_HOOK_DIR := tools/checks
+export SLICE_CHECKS_STAGE CLUSTER_CHECKS_STAGE LEVEL_STAGE CHECKS_OUT CHECKS_HOOK_DIR
+
+.PHONY: checks-parasitics flat-timing
+
+# Netlist and parasitics of the level BLOCK
+$(BUILD)/checks/$(LEVEL_STAGE).sha: FORCE
+	$(call stamp,$@,$(BUILD)/$(LEVEL_STAGE).odb checks/parasitics.tcl $(wildcard $(CHECKS_HOOK_DIR)/*.tcl) flow/common.tcl tools/tools.mk,$(STD_LIB_FILES) $(MACRO_LIB_FILES) $(BLOCK_LIB_FILES))
+
+$(BUILD)/checks/$(LEVEL_STAGE).spef: $(BUILD)/checks/$(LEVEL_STAGE).sha
+	@mkdir -p $(BUILD)/logs
+	timeout $(CHECKS_TIMEOUT) $(call PNR_RUN,checks/parasitics.tcl,$(BUILD)/logs/checks_parasitics.log) > /dev/null
+
+checks-parasitics: THREADS := $(CHECKS_THREADS)
+checks-parasitics: $(BUILD)/checks/$(LEVEL_STAGE).spef
+
+# Flat timing, one session a corner
+FLAT_INPUTS = $(foreach file,v spef,build/rbf_slice/checks/$(SLICE_CHECKS_STAGE).$(file) build/rbf_cluster/checks/$(CLUSTER_CHECKS_STAGE).$(file))
+
+$(CHECKS_OUT)/flat.sha: FORCE
+	$(MAKE) BLOCK=rbf_slice checks-parasitics
+	$(MAKE) BLOCK=rbf_cluster checks-parasitics
+	$(call stamp,$@,$(FLAT_INPUTS) checks/flat_timing.tcl constraints/rbf_cluster.func.sdc constraints/rbf_cluster.crossings.sdc constraints/rbf_common.sdc tools/tools.mk,$(STD_LIB_FILES) $(FAST_STD_LIB_FILES) $(MACRO_LIB_FILES))
+
+$(CHECKS_OUT)/flat.slow.txt: THREADS := $(CHECKS_THREADS)
+$(CHECKS_OUT)/flat.slow.txt: $(CHECKS_OUT)/flat.sha
+	FLAT_CORNER=slow timeout $(CHECKS_TIMEOUT) $(call PNR_RUN,checks/flat_timing.tcl,$(CHECKS_OUT)/flat.slow.log) > /dev/null
+	FLAT_CORNER=fast timeout $(CHECKS_TIMEOUT) $(call PNR_RUN,checks/flat_timing.tcl,$(CHECKS_OUT)/flat.fast.log) > /dev/null
+$(CHECKS_OUT)/flat.fast.txt $(CHECKS_OUT)/flat.slow.arrivals.tsv $(CHECKS_OUT)/flat.fast.arrivals.tsv: $(CHECKS_OUT)/flat.slow.txt
+
+flat-timing: $(CHECKS_OUT)/flat.slow.txt
+	python3 checks/flat_timing.py $(CHECKS_OUT)/flat.slow.txt $(CHECKS_OUT)/flat.fast.txt
+
 # Protocol models, outside CI
 model:
 	$(MAKE) -C model model
