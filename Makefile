@@ -192,7 +192,7 @@ LEVEL_STAGE = $(if $(filter rbf_slice,$(BLOCK)),$(SLICE_CHECKS_STAGE),$(CLUSTER_
 CHECKS_HOOK_DIR := tools/checks
 export SLICE_CHECKS_STAGE CLUSTER_CHECKS_STAGE LEVEL_STAGE CHECKS_OUT CHECKS_HOOK_DIR
 
-.PHONY: checks-parasitics flat-timing
+.PHONY: checks-parasitics flat-timing clock-skew
 
 # Netlist and parasitics of the level BLOCK
 $(BUILD)/checks/$(LEVEL_STAGE).sha: FORCE
@@ -221,6 +221,9 @@ $(CHECKS_OUT)/flat.fast.txt $(CHECKS_OUT)/flat.slow.arrivals.tsv $(CHECKS_OUT)/f
 
 flat-timing: $(CHECKS_OUT)/flat.slow.txt
 	python3 checks/flat_timing.py $(CHECKS_OUT)/flat.slow.txt $(CHECKS_OUT)/flat.fast.txt
+
+clock-skew: $(CHECKS_OUT)/flat.slow.txt
+	python3 checks/clock_skew.py $(foreach corner,slow fast,$(corner):$(CHECKS_OUT)/flat.$(corner).txt:$(CHECKS_OUT)/flat.$(corner).arrivals.tsv)
 
 # Protocol models, outside CI
 model:
