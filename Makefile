@@ -181,18 +181,26 @@ floorplan-check-negative: $(BUILD)/4_place.odb
 	@echo "floorplan check failed on both bad inputs, as it must"
 
 # Our own checks of the targets that the sign-off leaves out, on one stage of
-# each level: make flat-timing [CHECKS_STAGE=5_cts] [SLICE_CHECKS_STAGE=...]
+# each level: make checks [CHECKS_STAGE=5_cts] [SLICE_CHECKS_STAGE=...]
 CHECKS_STAGE ?= 6_route
 SLICE_CHECKS_STAGE ?= $(CHECKS_STAGE)
 CLUSTER_CHECKS_STAGE ?= $(CHECKS_STAGE)
 CHECKS_THREADS ?= 4
 CHECKS_TIMEOUT ?= 1800
 CHECKS_OUT := build/checks
+CHECKS := flat-timing clock-skew partition-outline slice-channels vt-share
+SLICE_DEF = build/rbf_slice/$(SLICE_CHECKS_STAGE).def
+CLUSTER_DEF = build/rbf_cluster/$(CLUSTER_CHECKS_STAGE).def
+SLICE_CHECK_LEFS = $(TECH_LEF) $(STD_LEF_FILES) $(MACRO_LEF_FILES)
+CLUSTER_CHECK_LEFS = $(SLICE_CHECK_LEFS) build/rbf_slice/views/rbf_slice.lef
 LEVEL_STAGE = $(if $(filter rbf_slice,$(BLOCK)),$(SLICE_CHECKS_STAGE),$(CLUSTER_CHECKS_STAGE))
 CHECKS_HOOK_DIR := tools/checks
 export SLICE_CHECKS_STAGE CLUSTER_CHECKS_STAGE LEVEL_STAGE CHECKS_OUT CHECKS_HOOK_DIR
 
-.PHONY: checks-parasitics flat-timing clock-skew
+.PHONY: checks checks-parasitics $(CHECKS)
+
+checks:
+	$(MAKE) --keep-going $(CHECKS)
 
 # Netlist and parasitics of the level BLOCK
 $(BUILD)/checks/$(LEVEL_STAGE).sha: FORCE
@@ -224,6 +232,15 @@ flat-timing: $(CHECKS_OUT)/flat.slow.txt
 
 clock-skew: $(CHECKS_OUT)/flat.slow.txt
 	python3 checks/clock_skew.py $(foreach corner,slow fast,$(corner):$(CHECKS_OUT)/flat.$(corner).txt:$(CHECKS_OUT)/flat.$(corner).arrivals.tsv)
+
+partition-outline:
+	python3 checks/partition_outline.py $(SLICE_DEF) --lef $(SLICE_CHECK_LEFS)
+
+slice-channels:
+	python3 checks/slice_channels.py $(CLUSTER_DEF) --lef $(CLUSTER_CHECK_LEFS)
+
+vt-share:
+	python3 checks/vt_share.py $(SLICE_DEF) $(CLUSTER_DEF)
 
 # Protocol models, outside CI
 model:
