@@ -197,7 +197,7 @@ LEVEL_STAGE = $(if $(filter rbf_slice,$(BLOCK)),$(SLICE_CHECKS_STAGE),$(CLUSTER_
 CHECKS_HOOK_DIR := tools/checks
 export SLICE_CHECKS_STAGE CLUSTER_CHECKS_STAGE LEVEL_STAGE CHECKS_OUT CHECKS_HOOK_DIR
 
-.PHONY: checks checks-parasitics $(CHECKS)
+.PHONY: checks checks-parasitics checks-negative signoff $(CHECKS)
 
 checks:
 	$(MAKE) --keep-going $(CHECKS)
@@ -241,6 +241,20 @@ slice-channels:
 
 vt-share:
 	python3 checks/vt_share.py $(SLICE_DEF) $(CLUSTER_DEF)
+
+# Each check must find one fault planted in a copy of its real input
+checks-negative: $(CHECKS_OUT)/flat.slow.txt
+	python3 checks/negative.py $(CHECKS_OUT)/negative --flat $(CHECKS_OUT) \
+	  --slice-def $(SLICE_DEF) --cluster-def $(CLUSTER_DEF) \
+	  --slice-lef $(SLICE_CHECK_LEFS) --cluster-lef $(CLUSTER_CHECK_LEFS)
+
+# Whole sign-off: the slice, the cluster, then our own checks
+signoff:
+	status=0; \
+	signoff run signoff/rbf_slice.toml || status=1; \
+	signoff run signoff/rbf_cluster.toml || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
 
 # Protocol models, outside CI
 model:
