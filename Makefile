@@ -74,7 +74,8 @@ define stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stage inputs changed: $(1)"; fi
 endef
 
-.PHONY: FORCE synth floorplan pdn place cts route views image floorplan-check floorplan-check-negative pnr-script
+.PHONY: FORCE synth floorplan pdn place cts route views image floorplan-check floorplan-check-negative pnr-script \
+  scan-shift scan-shift-negative
 
 # Synthesis
 $(BUILD)/synth/inputs.sha: $(BLOCK_LIB_FILES) $(FAST_BLOCK_LIB_FILES) FORCE
@@ -179,6 +180,31 @@ floorplan-check-negative: $(BUILD)/4_place.odb
 	  grep FAIL $(BUILD)/negative_$$bad.log; \
 	done
 	@echo "floorplan check failed on both bad inputs, as it must"
+
+# Scan shift through every chain of the placed netlist; the cluster's takes
+# the slice's placed netlist for each slice
+scan-shift: $(BUILD)/4_place.odb
+ifeq ($(BLOCK),rbf_cluster)
+	$(MAKE) BLOCK=rbf_slice place
+endif
+	tests/scan_shift.sh $(BLOCK)
+
+# The shift must fail on a chain file one flop longer than the layout's and
+# on a copy of the netlist with the first scan input cut from its chain
+SCAN_BAD := build/scan/$(BLOCK).bad
+scan-shift-negative: scan-shift
+	@mkdir -p $(SCAN_BAD)
+	awk '!/^#/ && !/^ / && !done {$$3 = $$3 + 1; done = 1} {print}' $(BUILD)/scan_chains.txt > $(SCAN_BAD)/long_chain.txt
+	sed '0,/\.SI([^)]*)/s//.SI(1'"'"'b0)/' $(BUILD)/4_place.v > $(SCAN_BAD)/cut_link.v
+	@if tests/scan_shift.sh $(BLOCK) --chains $(SCAN_BAD)/long_chain.txt > $(SCAN_BAD)/long_chain.log; then \
+	  echo "scan shift passed a chain file with a wrong length"; exit 1; \
+	fi
+	@grep -B1 'shifts like' $(SCAN_BAD)/long_chain.log
+	@if SCAN_OUT=$(SCAN_BAD)/build tests/scan_shift.sh $(BLOCK) --netlist $(SCAN_BAD)/cut_link.v > $(SCAN_BAD)/cut_link.log; then \
+	  echo "scan shift passed a netlist with a cut chain"; exit 1; \
+	fi
+	@grep -A1 'bits wrong' $(SCAN_BAD)/cut_link.log | grep -B1 'pattern\|shifts like'
+	@echo "scan shift failed on both bad inputs, as it must"
 
 # Protocol models, outside CI
 model:

@@ -29,4 +29,5 @@ check_placement -verbose
 
 run_hook after_place
 save_stage 4_place
+write_verilog $build/4_place.v
 stage_report 4_place

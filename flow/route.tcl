@@ -25,3 +25,4 @@ filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FI
 check_placement
 run_hook after_route
 save_stage 6_route
+write_verilog $build/6_route.v
