@@ -1,5 +1,5 @@
 `timescale 1ns/1ps
-// Four-state check that no control output of the cluster is unknown once reset has acted
+// Four-state check that no control output of the cluster or of a slice is unknown once reset has acted
 module rbf_xcheck_tb;
 
   real period_ns = 0.74074;
@@ -142,6 +142,34 @@ module rbf_xcheck_tb;
     unknown_last[name] = cycle;
   endfunction
 
+  // Control outputs of each slice partition, at its ports
+  function automatic void check_slice(int s, logic fill_ready, logic flush_busy, logic bist_busy, logic slot_done,
+                                      logic [3:0] slot_done_bank, logic [15:0] slot_pending, logic [2:0] flush_req,
+                                      logic [1:0] flush_head_channel, logic flush_valid, logic flush_record,
+                                      logic [31:0] flush_strb, logic rbus_ack);
+    string name;
+    name = $sformatf("slice %0d ", s);
+    if ($isunknown(fill_ready)) unknown({name, "fill_ready"}, $sformatf("%b", fill_ready));
+    if ($isunknown(flush_busy)) unknown({name, "flush_busy"}, $sformatf("%b", flush_busy));
+    if ($isunknown(bist_busy)) unknown({name, "bist_busy"}, $sformatf("%b", bist_busy));
+    if ($isunknown(slot_done)) unknown({name, "slot_done"}, $sformatf("%b", slot_done));
+    if ($isunknown(slot_done_bank)) unknown({name, "slot_done_bank"}, $sformatf("%b", slot_done_bank));
+    if ($isunknown(slot_pending)) unknown({name, "slot_pending"}, $sformatf("%h", slot_pending));
+    if ($isunknown(flush_req)) unknown({name, "flush_req"}, $sformatf("%b", flush_req));
+    if ($isunknown(flush_head_channel)) unknown({name, "flush_head_channel"}, $sformatf("%b", flush_head_channel));
+    if ($isunknown(flush_valid)) unknown({name, "flush_valid"}, $sformatf("%b", flush_valid));
+    // a beat's kind and strobes count only with the beat
+    if (flush_valid === 1'b1 && $isunknown(flush_record)) unknown({name, "flush_record"}, $sformatf("%b", flush_record));
+    if (flush_valid === 1'b1 && $isunknown(flush_strb)) unknown({name, "flush_strb"}, $sformatf("%h", flush_strb));
+    if ($isunknown(rbus_ack)) unknown({name, "rbus_ack"}, $sformatf("%b", rbus_ack));
+  endfunction
+
+`define CHECK_SLICE(n) check_slice(n, dut.u_slice_``n``.fill_ready, dut.u_slice_``n``.flush_busy, \
+    dut.u_slice_``n``.bist_busy, dut.u_slice_``n``.slot_done, dut.u_slice_``n``.slot_done_bank, \
+    dut.u_slice_``n``.slot_pending, dut.u_slice_``n``.flush_req, dut.u_slice_``n``.flush_head_channel, \
+    dut.u_slice_``n``.flush_valid, dut.u_slice_``n``.flush_record, dut.u_slice_``n``.flush_strb, \
+    dut.u_slice_``n``.rbus_ack)
+
   // Control outputs on every core clock edge
 
   always @(posedge clk) begin
@@ -159,6 +187,14 @@ module rbf_xcheck_tb;
       for (int ch = 0; ch < 4; ch++) begin
         if ($isunknown(wch_strb[ch])) unknown($sformatf("wch%0d_strb", ch), $sformatf("%h", wch_strb[ch]));
       end
+      `CHECK_SLICE(0);
+      `CHECK_SLICE(1);
+      `CHECK_SLICE(2);
+      `CHECK_SLICE(3);
+      `CHECK_SLICE(4);
+      `CHECK_SLICE(5);
+      `CHECK_SLICE(6);
+      `CHECK_SLICE(7);
     end
 
     // a little traffic: credits come back the next cycle
@@ -238,12 +274,23 @@ module rbf_xcheck_tb;
     rst_n = 1'b1;
     repeat (100) @(negedge clk);
 
+    // a register reset alone while a request is held
+    @(negedge reg_clk);
+    csr_addr = 16'h1310;
+    csr_req = 1'b1;
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    repeat (3) @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    repeat (200) @(negedge clk);
+
     $display("%0d fill beats, %0d commands, %0d write beats, %0d ctx_done", fills, commands, beats, dones);
     foreach (unknown_count[name]) begin
       $display("%s unknown on %0d cycles, the last on cycle %0d of %0d", name, unknown_count[name],
                unknown_last[name], cycle);
     end
     if (fills < 4 || commands < 1 || beats < 2 || dones < 1) fail("the traffic did not reach the write channels");
+    if (csr_req !== 1'b0) fail("the request held across the register reset was never acknowledged");
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
