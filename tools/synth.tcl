@@ -39,7 +39,8 @@ if {[llength $gates]} {
 
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# The stages guide the equivalence check of the netlists that follow
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
 report_results > $out/results.rpt
 report_cell_usage > $out/cells.rpt

@@ -1,0 +1,18 @@
+# Equivalence of the last netlist of the CI flow with the RTL:
+# make eqcheck BLOCK=... [EQCHECK_STAGE=...]
+
+EQCHECK_STAGE ?= $(if $(filter rbf_slice,$(BLOCK)),6_route,4_place)
+EQCHECK_NETLIST := $(BUILD)/$(EQCHECK_STAGE).v
+
+.PHONY: eqcheck eqcheck-negative
+eqcheck: $(BUILD)/synth/$(BLOCK).v $(BUILD)/$(EQCHECK_STAGE).odb
+	tools/eqcheck.sh $(BLOCK) $(EQCHECK_NETLIST)
+
+# The check must fail on a copy of the netlist with its first AND2 turned into an OR2
+eqcheck-negative: $(BUILD)/synth/$(BLOCK).v $(BUILD)/$(EQCHECK_STAGE).odb
+	@mkdir -p $(BUILD)/negative
+	sed '0,/ AND2x2_ASAP7_75t_\([A-Z]*\) /s// OR2x2_ASAP7_75t_\1 /' $(EQCHECK_NETLIST) > $(BUILD)/negative/or_for_and.v
+	@if tools/eqcheck.sh $(BLOCK) $(BUILD)/negative/or_for_and.v; then \
+	  echo "eqcheck passed a netlist with an OR2 in place of an AND2"; exit 1; \
+	fi
+	@echo "eqcheck failed on the bad netlist, as it must"
