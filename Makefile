@@ -213,3 +213,4 @@ model:
 .PHONY: model
 
 include ci.mk
+include tools/equivalence.mk
