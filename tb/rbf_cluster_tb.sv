@@ -1643,8 +1643,40 @@ module rbf_cluster_tb;
     check_flush_registers();
   endtask
 
+  // Record beats of one slice's lines, each given as {cache, tag, bank} in read order. Two groups are
+  // open; a line outside both takes a free group or closes the one used less recently, and the last
+  // line closes every open group.
+  function automatic int record_beats_of(logic [20:0] groups [$]);
+    logic [20:0] open [2];
+    bit valid [2];
+    int used;
+    int beats;
+    valid = '{1'b0, 1'b0};
+    used = 0;
+    beats = 0;
+    foreach (groups[k]) begin
+      int target;
+      target = -1;
+      for (int g = 0; g < 2; g++) if (valid[g] && open[g] == groups[k]) target = g;
+      if (target < 0) begin
+        if (!valid[0]) target = 0;
+        else if (!valid[1]) target = 1;
+        else begin
+          target = 1 - used;
+          beats++;
+        end
+        open[target] = groups[k];
+        valid[target] = 1'b1;
+      end
+      used = target;
+    end
+    return beats + int'(valid[0]) + int'(valid[1]);
+  endfunction
+
   // two tags on one index, and record beats of many groups
   task automatic run_retag();
+    logic [20:0] groups [$];
+    logic [15:0] tag;
     logic [511:0] tile_a;
     logic [511:0] tile_b;
     logic [255:0] beat;
@@ -1692,6 +1724,20 @@ module rbf_cluster_tb;
     flush(8'h34);
     if (last_lines != 9) fail($sformatf("second flush carried %0d lines, expected 9", last_lines));
     check_history();
+
+    // slice 2, color rows 0 to 3 of bank 9 under tags A, B, C and B: C closes A, the least recently used group
+    groups.delete();
+    for (int row = 0; row < 4; row++) begin
+      tag = tag_of(2, 40 + ((row == 3) ? 1 : row));
+      push_line(2, 1'b0, bank_index(9, row), tag, make_line(random_packed_format()));
+      groups.push_back({1'b0, tag, 4'd9});
+    end
+    wait_fills();
+    flush(8'h36);
+    if (flush_record_beats != record_beats_of(groups)) begin
+      fail($sformatf("tags A, B, C, B in one bank gave %0d record beats, expected %0d", flush_record_beats,
+                     record_beats_of(groups)));
+    end
 
     // records follow META_BASE
     csr_write_reg(REG_META_BASE, 32'hA7FF_FFFF);
@@ -1826,8 +1872,9 @@ module rbf_cluster_tb;
         fail($sformatf("port %0d took a fill on cycle %0d, %0d cycles after its BIST request", p,
                        first_accept_since_marker[p], first_accept_since_marker[p] - requested[p]));
       end
-      // slice 3 got a second request while busy, which must not start a new run
-      if (first_accept_since_marker[p] > requested[p] + 3000) begin
+      // slice 3 got a second request while busy, which must not start a new run; March C- and the closing
+      // window take 2576 cycles, and the register path and the reopening a few more
+      if (first_accept_since_marker[p] > requested[p] + 10 * 256 + 16 + 64) begin
         fail($sformatf("port %0d stayed closed %0d cycles after its BIST request", p,
                        first_accept_since_marker[p] - requested[p]));
       end
@@ -1857,6 +1904,18 @@ module rbf_cluster_tb;
     bist_window = 1'b0;
     flush(8'h53);
     if (last_lines != 6) fail($sformatf("flush after the refused BIST carried %0d lines, expected 6", last_lines));
+
+    // once clean, a slice whose BIST was refused runs the next one, in no more time than its first
+    bist_window = 1'b1;
+    requested[5] = cycle;
+    csr_write_reg(slice_register(5, REG_BIST_CTRL), 32'h1);
+    bist_poll(5, 6000, value, last_busy);
+    if (value !== 32'h6) fail($sformatf("BIST of slice 5 after its refusal gave status %h, not done and passed", value));
+    if (last_busy > requested[5] + 10 * 256 + 16 + 64) begin
+      fail($sformatf("BIST of slice 5 after its refusal was still busy %0d cycles after the request", last_busy - requested[5]));
+    end
+    bist_wipe(5, cycle);
+    bist_window = 1'b0;
 
     // a running flush refuses BIST
     for (int k = 0; k < 40; k++) push_line(2, k[0], bank_index(k % 16, 5 + k / 16), tag_of(2, 115), make_line(FORMAT_RAW));
@@ -1943,6 +2002,7 @@ module rbf_cluster_tb;
   // slots without work are skipped
   task automatic run_sparse();
     int reference;
+    int near;
     int taken;
     set_credit_delay(-1, 1, 1);
     push_line(0, 1'b0, bank_index(slot_bank(0, 0), 5), tag_of(0, 120), make_line(FORMAT_DELTA4));
@@ -1953,12 +2013,19 @@ module rbf_cluster_tb;
     // 17 cycles to the first beat, then the record beat and the credit's way back
     if (reference > 40) fail($sformatf("a one-line flush took %0d cycles", reference));
 
+    // the slot moves once to the next slot with work, however far it is
+    push_line(0, 1'b0, bank_index(slot_bank(0, 1), 6), tag_of(0, 121), make_line(FORMAT_DELTA4));
+    wait_fills();
+    flush(8'h76);
+    near = last_done_cycle - last_cmd_cycle;
+    note($sformatf("one line in slot 1: ctx_done after %0d cycles", near));
     push_line(0, 1'b0, bank_index(slot_bank(0, 15), 6), tag_of(0, 121), make_line(FORMAT_DELTA4));
     wait_fills();
     flush(8'h72);
     taken = last_done_cycle - last_cmd_cycle;
     note($sformatf("one line in slot 15: ctx_done after %0d cycles", taken));
     if (taken > reference + 32) fail($sformatf("a flush with work in slot 15 only took %0d cycles", taken));
+    if (taken > near + 2) fail($sformatf("a flush with work in slot 15 took %0d cycles, in slot 1 %0d", taken, near));
 
     // slots 5 and 9
     push_line(1, 1'b0, bank_index(6, 1), tag_of(1, 122), make_line(FORMAT_RAW));
@@ -1979,6 +2046,16 @@ module rbf_cluster_tb;
     taken = last_done_cycle - last_cmd_cycle;
     note($sformatf("eight lines in slot 12: ctx_done after %0d cycles", taken));
     if (taken > reference + 32) fail($sformatf("a flush with work in slot 12 only took %0d cycles", taken));
+
+    // a lone line in each slice, at each place of its bank in turn, is its bank's last and closes its group
+    for (int k = 0; k < 32; k++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        push_line(s, 1'(k / 16), bank_index(slot_bank(s, 3), k % 16), tag_of(s, 124), make_line(random_packed_format()));
+      end
+      wait_fills();
+      flush(8'(8'h90 + k), 200);
+      if (flush_record_beats != SLICES) fail($sformatf("lone lines at place %0d gave %0d record beats", k, flush_record_beats));
+    end
     check_flush_registers();
   endtask
 
