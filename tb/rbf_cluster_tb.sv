@@ -1566,6 +1566,38 @@ module rbf_cluster_tb;
     for (int s = 0; s < SLICES; s++) check_tag(s, 1'b0, index[s]);
   endtask
 
+  // case 6: the half-written line of slice 1 (color row 2 of its slot-0 bank) does not count against the
+  // slot change, so slice 2's line in slot 1 leaves as early as in the same flush without that line
+  task automatic order_held();
+    logic [511:0] line;
+    int accept_at;
+    int alone;
+    for (int held = 0; held < 2; held++) begin
+      for (int row = 0; row < 11; row++) begin
+        if (row != 2) push_line(1, 1'b0, bank_index(slot_bank(1, 0), row), tag_of(1, 116), make_line(random_packed_format()));
+      end
+      push_line(2, 1'b0, bank_index(slot_bank(2, 1), 0), tag_of(2, 116), make_line(random_packed_format()));
+      wait_fills();
+      accept_at = cycle + 8;
+      request_command(8'(8'h30 + held), accept_at - 1);
+      if (held) begin
+        line = make_line(random_packed_format());
+        push_half(1, 1'b0, bank_index(slot_bank(1, 0), 2), tag_of(1, 117), 1'b0, line[255:0], accept_at - 3);
+        push_half(1, 1'b0, bank_index(slot_bank(1, 0), 2), tag_of(1, 117), 1'b1, line[511:256], accept_at + 149);
+      end
+      wait_flush(2000);
+      expect_command_at(accept_at);
+      expect_lines(1, 10 + held, "held");
+      if (!held) begin
+        alone = slice_first_beat[2] - last_cmd_cycle;
+      end else if (slice_first_beat[2] - last_cmd_cycle != alone) begin
+        fail($sformatf("held: slice 2's slot-1 line left %0d cycles after the command, %0d without the half-written line",
+                       slice_first_beat[2] - last_cmd_cycle, alone));
+      end
+    end
+    check_all_clean();
+  endtask
+
   // a command between the two halves of a line, in every slice
   task automatic run_split();
     logic [7:0] index [SLICES];
@@ -1640,6 +1672,7 @@ module rbf_cluster_tb;
     order_stall();
     order_edge();
     order_chain();
+    order_held();
     check_flush_registers();
   endtask
 
