@@ -28,3 +28,4 @@ check_antennas -report_file $build/reports/6_route_antenna.rpt
 run_hook after_route
 save_stage 6_route
 routed_report 6_route
+write_verilog $build/6_route.v
