@@ -14,3 +14,4 @@ check_placement
 
 save_stage 6_final
 routed_report 6_final
+write_verilog $build/6_final.v
