@@ -1,7 +1,7 @@
 # Equivalence of the last netlist of the CI flow with the RTL:
 # make eqcheck BLOCK=... [EQCHECK_STAGE=...]
 
-EQCHECK_STAGE ?= $(if $(filter rbf_slice,$(BLOCK)),6_route,4_place)
+EQCHECK_STAGE ?= 6_final
 EQCHECK_NETLIST := $(BUILD)/$(EQCHECK_STAGE).v
 
 .PHONY: eqcheck eqcheck-negative
