@@ -145,7 +145,7 @@ module rbf_xcheck_tb;
   // Control outputs of each slice partition, at its ports
   function automatic void check_slice(int s, logic fill_ready, logic flush_busy, logic bist_busy, logic slot_done,
                                       logic [3:0] slot_done_bank, logic [15:0] slot_pending, logic [2:0] flush_req,
-                                      logic [1:0] flush_head_channel, logic flush_valid, logic flush_record,
+                                      logic [3:0] flush_head_mask, logic flush_valid, logic flush_record,
                                       logic [31:0] flush_strb, logic rbus_ack);
     string name;
     name = $sformatf("slice %0d ", s);
@@ -156,7 +156,7 @@ module rbf_xcheck_tb;
     if ($isunknown(slot_done_bank)) unknown({name, "slot_done_bank"}, $sformatf("%b", slot_done_bank));
     if ($isunknown(slot_pending)) unknown({name, "slot_pending"}, $sformatf("%h", slot_pending));
     if ($isunknown(flush_req)) unknown({name, "flush_req"}, $sformatf("%b", flush_req));
-    if ($isunknown(flush_head_channel)) unknown({name, "flush_head_channel"}, $sformatf("%b", flush_head_channel));
+    if ($isunknown(flush_head_mask)) unknown({name, "flush_head_mask"}, $sformatf("%b", flush_head_mask));
     if ($isunknown(flush_valid)) unknown({name, "flush_valid"}, $sformatf("%b", flush_valid));
     // a beat's kind and strobes count only with the beat
     if (flush_valid === 1'b1 && $isunknown(flush_record)) unknown({name, "flush_record"}, $sformatf("%b", flush_record));
@@ -166,7 +166,7 @@ module rbf_xcheck_tb;
 
 `define CHECK_SLICE(n) check_slice(n, dut.u_slice_``n``.fill_ready, dut.u_slice_``n``.flush_busy, \
     dut.u_slice_``n``.bist_busy, dut.u_slice_``n``.slot_done, dut.u_slice_``n``.slot_done_bank, \
-    dut.u_slice_``n``.slot_pending, dut.u_slice_``n``.flush_req, dut.u_slice_``n``.flush_head_channel, \
+    dut.u_slice_``n``.slot_pending, dut.u_slice_``n``.flush_req, dut.u_slice_``n``.flush_head_mask, \
     dut.u_slice_``n``.flush_valid, dut.u_slice_``n``.flush_record, dut.u_slice_``n``.flush_strb, \
     dut.u_slice_``n``.rbus_ack)
 
