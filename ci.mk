@@ -1,27 +1,32 @@
-# Continuous integration: the function checks of both levels, then the flow
-# at full size, the early constraint check on each placed level and our own
-# floorplan checks. The slice is routed; the cluster stops after placement
-# until its routing converges within the CI time.
+# Continuous integration: the function checks of both levels with mutants,
+# then the flow at full size, the early constraint check on each placed
+# level, our own floorplan checks, the layout checks of the sign-off on each
+# routed level, and the equivalence of the last netlist with the RTL. A miss
+# fails CI unless signoff/pending lists it.
 
 CI_OUT := build/ci
+LAYOUT_CHECKS := constrained,sdc,macros,grid,routing,slack
 
 .PHONY: ci ci-function ci-slice ci-cluster
 
 ci: ci-function ci-slice ci-cluster
 
 ci-function:
-	signoff run signoff/rbf_slice.toml --only lock,design,bench --out $(CI_OUT)/rbf_slice.function
-	signoff run signoff/rbf_cluster.toml --only lock,design,bench --out $(CI_OUT)/rbf_cluster.function
+	signoff run signoff/rbf_slice.toml --only lock,design,bench,mutants --out $(CI_OUT)/rbf_slice.function
+	signoff run signoff/rbf_cluster.toml --only lock,design,bench,mutants --out $(CI_OUT)/rbf_cluster.function
 
 ci-slice:
 	$(MAKE) BLOCK=rbf_slice place
 	signoff run signoff/rbf_slice.toml --early build/rbf_slice/4_place.def --out $(CI_OUT)/rbf_slice.early
 	$(MAKE) BLOCK=rbf_slice floorplan-check
 	$(MAKE) BLOCK=rbf_slice floorplan-check-negative
-	$(MAKE) BLOCK=rbf_slice route
+	$(MAKE) BLOCK=rbf_slice final
+	signoff run signoff/rbf_slice.toml --only $(LAYOUT_CHECKS) --out $(CI_OUT)/rbf_slice.layout
+	$(MAKE) BLOCK=rbf_slice equivalence
 
 ci-cluster: ci-slice
 	$(MAKE) views
 	$(MAKE) BLOCK=rbf_cluster place
 	signoff run signoff/rbf_cluster.toml --early build/rbf_cluster/4_place.def --out $(CI_OUT)/rbf_cluster.early
 	$(MAKE) BLOCK=rbf_cluster floorplan-check
+	$(MAKE) BLOCK=rbf_cluster equivalence EQUIVALENCE_STAGE=4_place
