@@ -1,11 +1,15 @@
 # Continuous integration: the function checks of both levels with mutants,
 # then the flow at full size, the early constraint check on each placed
-# level, our own floorplan checks, the layout checks of the sign-off on each
-# routed level, and the equivalence of the last netlist with the RTL. A miss
-# fails CI unless signoff/pending lists it.
+# level, our own floorplan checks, the sign-off's macro, grid, routing and
+# slack checks on each routed level, and the equivalence of the last netlist
+# with the RTL. A miss fails CI unless signoff/pending lists it.
 
 CI_OUT := build/ci
-LAYOUT_CHECKS := constrained,sdc,macros,grid,routing,slack
+
+# The constrained-endpoint and SDC checks run in the early check of each
+# placed level, on the same constraints: on the routed slice they took twenty
+# minutes against two there.
+LAYOUT_CHECKS := macros,grid,routing,slack
 
 .PHONY: ci ci-function ci-slice ci-cluster
 
