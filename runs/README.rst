@@ -6,22 +6,34 @@ ps, with the flow's own estimate of wires up to global routing. Up to
 placement the flow loads only the SS corner, so hold is read at SS with ideal
 clocks there; from the clock tree on, hold is the worst of SS and FF. Area
 counts standard cells, and utilization is over the core with the macros.
-Synthesis slack is before any repair, with ideal clocks. Every row of commit
-9035d74 comes from one ``make ci`` run.
+Synthesis slack is before any repair, with ideal clocks. The rows of each
+commit come from one ``make ci`` run. From commit 1ef277f on, slack after
+routing is on extracted parasitics, and the overflow at global routing is
+what the first pass left for rerouting.
 
-=======  =======  =========  ======  ========  ====  ========  ===  ===============
-Commit   Level    Stage      WNS     TNS       Hold  Overflow  DRC  Area um2 (util)
-=======  =======  =========  ======  ========  ====  ========  ===  ===============
-9035d74  slice    synth      -167.8  -173,847  n/a   n/a       n/a  18,165
-9035d74  slice    floorplan  -236.4  -245,003  -7.1  n/a       n/a  7,508 (63.1%)
-9035d74  slice    place      +31.3   0         -6.9  n/a       n/a  7,895 (64.4%)
-9035d74  slice    cts        +6.6    0         +6.8  n/a       n/a  8,592 (66.6%)
-9035d74  slice    groute     -64.3   -388      +6.5  13,663    n/a  8,783 (67.2%)
-9035d74  slice    route      n/a     n/a       n/a   n/a       85   n/a
-9035d74  cluster  synth      -518.3  -6,826    n/a   n/a       n/a  n/a
-9035d74  cluster  floorplan  -484.9  -3,879    -7.1  n/a       n/a  6,324 (67.7%)
-9035d74  cluster  place      +29.4   0         -5.5  n/a       n/a  7,716 (68.0%)
-=======  =======  =========  ======  ========  ====  ========  ===  ===============
+=======  =======  =========  ======  ========  =====  ========  ===  ===============
+Commit   Level    Stage      WNS     TNS       Hold   Overflow  DRC  Area um2 (util)
+=======  =======  =========  ======  ========  =====  ========  ===  ===============
+9035d74  slice    synth      -167.8  -173,847  n/a    n/a       n/a  18,165
+9035d74  slice    floorplan  -236.4  -245,003  -7.1   n/a       n/a  7,508 (63.1%)
+9035d74  slice    place      +31.3   0         -6.9   n/a       n/a  7,895 (64.4%)
+9035d74  slice    cts        +6.6    0         +6.8   n/a       n/a  8,592 (66.6%)
+9035d74  slice    groute     -64.3   -388      +6.5   13,663    n/a  8,783 (67.2%)
+9035d74  slice    route      n/a     n/a       n/a    n/a       85   n/a
+9035d74  cluster  synth      -518.3  -6,826    n/a    n/a       n/a  n/a
+9035d74  cluster  floorplan  -484.9  -3,879    -7.1   n/a       n/a  6,324 (67.7%)
+9035d74  cluster  place      +29.4   0         -5.5   n/a       n/a  7,716 (68.0%)
+1ef277f  slice    synth      -198.3  n/a       n/a    n/a       n/a  18,023
+1ef277f  slice    floorplan  -322.0  -294,148  -7.1   n/a       n/a  7,436 (63.0%)
+1ef277f  slice    place      +32.7   0         +20.0  n/a       n/a  7,915 (64.6%)
+1ef277f  slice    cts        +8.6    0         +7.4   n/a       n/a  8,210 (65.5%)
+1ef277f  slice    groute     +9.2    0         +9.4   791       n/a  8,341 (65.9%)
+1ef277f  slice    route      +6.2    0         +10.1  n/a       0    8,341 (65.9%)
+1ef277f  slice    eco        +20.3   0         +9.7   n/a       0    8,369 (66.0%)
+1ef277f  cluster  synth      -140.6  n/a       n/a    n/a       n/a  n/a
+1ef277f  cluster  floorplan  +42.2   0         -7.1   n/a       n/a  6,459 (68.2%)
+1ef277f  cluster  place      -28.6   -58.7     +22.8  n/a       n/a  8,006 (68.6%)
+=======  =======  =========  ======  ========  =====  ========  ===  ===============
 
 The cluster's utilization counts the eight slices as macros. Its synthesis
 area (160,467 um2) includes them.
@@ -39,6 +51,7 @@ Record                      Decision
 `synthesis-lanes.rst`_      Eight lanes kept, though four come nearer 38,000 cells
 `slice-placement.rst`_      Slice placed at full size within the target; tree and route open
 `cluster-placement.rst`_    Cluster placed at full size; the top's tree and route open
+`record-channel.rst`_       Records on their own address's channel, in a queue of their own
 ==========================  ==================================================================
 
 .. _bench-rate.rst: bench-rate.rst
@@ -47,6 +60,7 @@ Record                      Decision
 .. _synthesis-lanes.rst: synthesis-lanes.rst
 .. _slice-placement.rst: slice-placement.rst
 .. _cluster-placement.rst: cluster-placement.rst
+.. _record-channel.rst: record-channel.rst
 
 Pictures
 --------
