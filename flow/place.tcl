@@ -21,6 +21,11 @@ global_placement -incremental -timing_driven -density $place_density
 buffer_ports
 insert_buffer -net test_mode -buffer_cell $port_buffer -buffer_name test_mode_port -net_name test_mode_port
 
+# Timing repair takes a port buffer out again where its path is short of time
+# (ctx_start lost its own after the clock tree), so every port net but the
+# clock's stays as it is from here on
+set_dont_touch [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
+
 estimate_parasitics -placement
 repair_design
 run_hook after_repair_design
