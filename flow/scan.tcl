@@ -136,7 +136,7 @@ proc stitch_scan_chains {chains list_file {band 10.0}} {
         set members [linsert [lreplace $members $last $last] 0 [lindex $members $last]]
       }
       set index [expr {$first_index + $k}]
-      connect_chain $members "test_scan_in\[$index\]" "test_scan_out\[$index\]"
+      connect_chain $members "test_scan_in\[$index\]" "test_scan_out\[$index\]" scan_out_gate_$index
       puts $out [format "%d %s %d %s %s %s %s" $index $clock [llength $members] \
         "test_scan_in\[$index\]" "test_scan_out\[$index\]" \
         [[lindex $members 0] getName] [[lindex $members end] getName]]
@@ -148,7 +148,11 @@ proc stitch_scan_chains {chains list_file {band 10.0}} {
   close $out
 }
 
-proc connect_chain {members scan_in scan_out} {
+# The RTL ties every scan output low, and the testbench holds it to that
+# outside shift, so a chain leaves through an AND with the scan enable
+set scan_output_gate AND2x2_ASAP7_75t_R
+
+proc connect_chain {members scan_in scan_out gate_name} {
   set block [ord::get_db_block]
   set net [port_net $scan_in]
   foreach inst $members {
@@ -157,7 +161,15 @@ proc connect_chain {members scan_in scan_out} {
     $si connect $net
     set net [[$inst findITerm QN] getNet]
   }
-  drive_output_port $scan_out $net
+
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_output_gate] $gate_name]
+  $gate setLocation {*}[[lindex $members end] getLocation]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect [port_net test_scan_en]
+  set gated [odb::dbNet_create $block ${gate_name}_out]
+  [$gate findITerm Y] connect $gated
+  drive_output_port $scan_out $gated
 }
 
 proc port_net {name} {
