@@ -8,14 +8,20 @@ set ::clock_tree_built 1
 load_stage 6_route
 set_propagated_clock [all_clocks]
 
-# Repair on the global routes; the router then redoes only the nets of the
-# cells that the repair added, sized or moved, and keeps every other wire
+# Repair on the extracted wires, so that only real misses are touched. On
+# global routes the repair resized some 5,600 cells of paths that met and
+# left the extracted setup slack 10 ps lower.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_eco_input.spef
+foreach corner $flow_corners {
+  read_spef -corner $corner $build/6_eco_input.spef
+}
+
+# The router then redoes only the nets of the cells that the repair added,
+# sized or moved, and keeps every other wire
 global_route -start_incremental
-estimate_parasitics -global_routing
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
-# Global routes read lower slews than extraction does (a hold buffer's input
-# at 357 ps against a limit of 320), so a margin is kept on them
 repair_design -slew_margin $eco_slew_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/6_eco_congestion.rpt

@@ -192,7 +192,7 @@ set hold_margin 3
 # Routing: a quarter of each layer's tracks is kept back for the router
 set route_adjustment 0.25
 
-# ECO: share of each slew limit kept in hand on global routes
+# ECO: share of each slew limit kept in hand
 set eco_slew_margin 15
 
 # Fill
