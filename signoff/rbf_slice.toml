@@ -52,6 +52,18 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "the core reset is asserted asynchronously and released by the slice's own synchronizer"
 
+# register bus bits that no slice register takes
+[[allow]]
+what = "unread_input"
+names = [
+  "rbus_wdata[9]", "rbus_wdata[10]", "rbus_wdata[11]", "rbus_wdata[12]", "rbus_wdata[13]",
+  "rbus_wdata[14]", "rbus_wdata[15]", "rbus_wdata[16]", "rbus_wdata[17]", "rbus_wdata[18]",
+  "rbus_wdata[19]", "rbus_wdata[20]", "rbus_wdata[21]", "rbus_wdata[22]", "rbus_wdata[23]",
+  "rbus_wdata[24]", "rbus_wdata[25]", "rbus_wdata[26]", "rbus_wdata[27]", "rbus_wdata[28]",
+  "rbus_wdata[29]", "rbus_wdata[30]", "rbus_wdata[31]"
+]
+reason = "the register bus is 32 bits wide at every slice, and the slice's registers take write data bits 8:0 only"
+
 # scan is stitched in the layout
 [[inserted]]
 hold = { test_scan_en = 0, test_mode = 0 }
