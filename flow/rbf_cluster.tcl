@@ -275,7 +275,7 @@ set hold_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_
 # Routing: a quarter of each layer's tracks is kept back for the router
 set route_adjustment 0.25
 
-# ECO: share of each slew limit kept in hand on global routes
+# ECO: share of each slew limit kept in hand
 set eco_slew_margin 15
 
 # Fill
