@@ -52,6 +52,8 @@ Record                      Decision
 `slice-placement.rst`_      Slice placed at full size within the target; tree and route open
 `cluster-placement.rst`_    Cluster placed at full size; the top's tree and route open
 `record-channel.rst`_       Records on their own address's channel, in a queue of their own
+`slice-closure.rst`_        Capture registers in the pin channels, chains by clock gate, port
+                            buffers, gated scan outputs, ECO on extracted wires, M5 pitch 2.7 um
 ==========================  ==================================================================
 
 .. _bench-rate.rst: bench-rate.rst
@@ -61,6 +63,7 @@ Record                      Decision
 .. _slice-placement.rst: slice-placement.rst
 .. _cluster-placement.rst: cluster-placement.rst
 .. _record-channel.rst: record-channel.rst
+.. _slice-closure.rst: slice-closure.rst
 
 Pictures
 --------

@@ -1,0 +1,93 @@
+Slice clock tree, routing and sign-off
+======================================
+
+These runs took the slice from its first clock tree and route (85 router
+violations, -64.3 ps at global route) to a clean routed and filled GDS. Each
+run is the slice flow from placement to GDS at eight threads (about three
+minutes); the sign-off runs are partial (``--only``) unless stated. Setup is
+the worst slack at SS, hold at FF, in ps.
+
+Read data crossing the slice
+----------------------------
+
+In the first run (RTL of commit 9035d74) the SRAM read data crossed the slice
+in the cycle of the read:
+
+.. code-block:: text
+
+   6_groute  WNS -64.3 TNS -388  hold +6.5
+   u_mbist.mismatch[6]/D  -64.3  fakeram rd_out[71] 239.8 ps, then 28 fF and 26.6 fF of wire to the compare tree
+   u_line_buffer.capture_data[324]/D -7.1  depth g_data[2] rd_out[68] -> 35.6 + 47.4 fF (capture mux of both caches)
+   6_route   85 DRC violations after 8 rounds, most over g_array[1].g_data[0]
+
+Each cache now has its own capture register in ``rbf_array``, BIST reads load
+it too, and the BIST compare of each macro's word sits beside it one edge
+later, so a single mismatch bit a macro reaches ``rbf_mbist``. Left free, the
+placer pulled the capture registers out of the pin channels and global
+routing overflowed by 2,242 tracks (-127 ps). An inclusive region down the
+middle of each channel holds them there; a region over the whole channel
+left the clock tree no room (skew 150 ps, 209 ps clock slew), so the regions
+are 4 um strips.
+
+Hold on the scan links
+----------------------
+
+Hold repair after the first tree inserted 7,115 buffers, and 5,109 of the
+repaired paths ended on a scan input: the chains mixed flops of 31 gated
+clock branches. Chains are now stitched one clock gate at a time, and no SRAM
+clock pin hangs on a clock gate's leaf; the hold buffers fell to 3,087, then
+to about 1,050 once each SRAM clock pin had a buffer of its own (its 25 fF
+had put 125 clock pins over the 60 ps slew limit).
+
+Ports, scan outputs and the ECO
+-------------------------------
+
+Sign-off's electrical check found 20 ports that met logic without a buffer,
+and after port buffering the tree stage's repair removed the buffer of
+``ctx_start``; every port now has a buffer and its net is kept. The first
+whole sign-off run failed its netlist simulations on every run ("test_scan_out
+is 0011c7371f outside scan"): the stitched chains drive the last flop onto
+``test_scan_out``, which the specification holds at 0 outside scan, so each
+chain now leaves through an AND with ``test_scan_en``. The ECO stage first
+repaired on global-route estimates and resized 5,594 cells, which took setup
+from +16.1 to +6.5 ps; it now repairs on extracted parasitics.
+
+IR drop inside the slice
+------------------------
+
+.. code-block:: text
+
+   FAIL ir: drop/VDD 0.548 % (3.84 mV) and drop/VSS 0.588 % (4.12 mV), limit 0.5 %, worst at clock_sram10670
+
+In the pin channels two of three M5 straps fell inside the macro halos,
+where the grid places no M2 to M5 via, so each channel's rails reached M5 at a
+single strap. With M5 straps every 2.7 um instead of 5.4 um, every channel
+keeps three or four:
+
+================  ========  ========
+M5 strap pitch    VDD drop  VSS drop
+================  ========  ========
+5.4 um            0.548%    0.588%
+2.7 um            0.290%    0.302%
+================  ========  ========
+
+Figures by run
+--------------
+
+=====  ======================  =============  =============  =============  ===  ==============
+Run    Change                  CTS            Global route   Routed         DRC  Cells (util)
+=====  ======================  =============  =============  =============  ===  ==============
+1      as at 9035d74           +6.6 / +6.8    -64.3 / +6.5   n/a            85   58,657 (67.2%)
+2      capture per cache       +5.1 / +7.9    -127.3 / +4.2  n/a            n/a  54,826 (66.5%)
+3      capture regions         +2.1 / +7.3    +30.3 / +6.7   n/a            0    53,241 (65.7%)
+7      port buffers kept       +21.3 / +6.9   +19.0 / +9.4   +28.8 / +8.7   0    52,251 (65.5%)
+10     M5 pitch 2.7 um         +21.5 / +6.0   +23.5 / +9.2   +21.7 / +9.6   0    52,175 (65.3%)
+=====  ======================  =============  =============  =============  ===  ==============
+
+On run 10 the tree has 336 to 361 ps of insertion delay and 25 ps of skew,
+and the partial sign-off passed slack (+25.2 / +9.5 ps), electrical, grid,
+routing, drc, power (79.1 mW on the virus run, TT) and ir. The whole run on
+run 7 (27 minutes, about 30 GB) had passed 22 checks, among them lvs, drc,
+equiv, rtl, clocks (port register skew 14.8 ps against 37 ps) and coverage.
+These runs used the slice RTL before the record queue; the run table has the
+same flow on the current RTL.
