@@ -243,6 +243,10 @@ module rbf_cluster_tb;
   int flush_record_beats = 0;
   bit injected = 1'b0;
 
+  // beats of each slice in the flush, as (cycle after the command) * 4 + kind (0 and 1 halves, 2 record)
+  bit beat_logging = 1'b0;
+  int beat_log [SLICES][$];
+
   // write channel receivers
   int credit_held [CHANNELS];
   int credit_due [CHANNELS][$];
@@ -685,6 +689,7 @@ module rbf_cluster_tb;
                      entry_format[e], ch, data, expected));
     end
     entry_beats[e]++;
+    if (beat_logging) beat_log[s].push_back((cycle - flush_cmd_cycle) * 4 + int'(address[5]));
     if (slice_first_beat[s] < 0) slice_first_beat[s] = cycle;
     slice_last_beat[s] = cycle;
     if (flush_first_beat < 0) flush_first_beat = cycle;
@@ -699,7 +704,9 @@ module rbf_cluster_tb;
     logic [7:0] expected;
     logic high;
     int e;
+    int owner;
     flush_record_beats++;
+    owner = -1;
     if (address[31:25] !== flush_meta || address[4:0] !== 5'd0) begin
       fail($sformatf("channel %0d record beat with address %h outside META_BASE %h", ch, address,
                      {flush_meta, 25'd0}));
@@ -739,8 +746,10 @@ module rbf_cluster_tb;
                        address[23:8], address, b, data[8*b +: 8], expected));
       end
       entry_record[e] = 1'b1;
+      owner = entry_line[e].slice;
       note_complete(e);
     end
+    if (beat_logging && owner >= 0) beat_log[owner].push_back((cycle - flush_cmd_cycle) * 4 + 2);
     if (address[7:6] != 2'(ch)) fail($sformatf("record beat at %h sent on channel %0d", address, ch));
   endtask
 
@@ -1279,7 +1288,45 @@ module rbf_cluster_tb;
     if (last_lines != 0) fail("the empty flush carried lines");
     note($sformatf("empty flush took %0d cycles", last_done_cycle - last_cmd_cycle));
     if (last_done_cycle - last_cmd_cycle > 24) fail("the empty flush was slow to end");
+
+    // the same lines on channels 0 and 1 and on channels 2 and 3
+    mirror_flush(4, 4, FORMAT_RAW);
+    mirror_flush(8, 8, FORMAT_RAW);
+    mirror_flush(6, 10, FORMAT_RAW);
+    mirror_flush(8, 8, -1);
     check_flush_registers();
+  endtask
+
+  // Slice 0 reads banks 0 and 1 in slots 0 and 1, and slice 6 banks 10 and 11. Their data and record
+  // channels differ in bit 1 only, and nothing else in the cluster tells the two pairs of channels
+  // apart, so lines of the same formats in the same places must leave both slices on the same cycles.
+  task automatic mirror_flush(int first_lines, int second_lines, int format);
+    logic [2:0] line_format_now;
+    for (int b = 0; b < 2; b++) begin
+      for (int k = 0; k < (b ? second_lines : first_lines); k++) begin
+        line_format_now = (format < 0) ? random_format() : 3'(format);
+        push_line(0, k[0], bank_index(b, k / 2), tag_of(0, 210), make_line(line_format_now));
+        push_line(6, k[0], bank_index(10 + b, k / 2), tag_of(6, 210), make_line(line_format_now));
+      end
+    end
+    wait_fills();
+    for (int s = 0; s < SLICES; s++) beat_log[s].delete();
+    beat_logging = 1'b1;
+    flush(8'h42);
+    beat_logging = 1'b0;
+    if (beat_log[0].size() != beat_log[6].size()) begin
+      fail($sformatf("mirrored flush of %0d and %0d lines: slice 0 sent %0d beats, slice 6 %0d", first_lines,
+                     second_lines, beat_log[0].size(), beat_log[6].size()));
+      return;
+    end
+    foreach (beat_log[0][k]) begin
+      if (beat_log[0][k] != beat_log[6][k]) begin
+        fail($sformatf("mirrored flush of %0d and %0d lines: beat %0d left slice 0 on cycle %0d (kind %0d) and slice 6 on cycle %0d (kind %0d)",
+                       first_lines, second_lines, k, beat_log[0][k] / 4, beat_log[0][k] % 4, beat_log[6][k] / 4,
+                       beat_log[6][k] % 4));
+        return;
+      end
+    end
   endtask
 
   // every slice flushes random lines while every fill port stays valid
