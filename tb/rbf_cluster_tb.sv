@@ -2253,6 +2253,58 @@ module rbf_cluster_tb;
     if (flush_count_model - flushes_before != 5) fail("flushes lost across the register reset");
     check_flush_registers();
     check_all_clean();
+    reset_after_fill();
+  endtask
+
+  // A beat is classified two edges after the port takes it. A core reset that falls between those
+  // edges clears it with the fill queue before it can be written, so the line keeps its old tag.
+  task automatic reset_after_fill();
+    logic [7:0] index [SLICES];
+    logic [15:0] old_tag [SLICES];
+    logic [511:0] old_data [SLICES];
+    int taken;
+    int start;
+    for (int s = 0; s < SLICES; s++) begin
+      fill_gap_percent[s] = 0;
+      index[s] = bank_index(s, 13);
+      push_line(s, 1'b0, index[s], tag_of(s, 148), make_line(random_format()));
+    end
+    wait_fills();
+    flush(8'h70);
+    // older fills stay known to the model across a reset
+    tick(320);
+    for (int s = 0; s < SLICES; s++) begin
+      old_tag[s] = model_tag[s][0][index[s]];
+      old_data[s] = model_data[s][0][index[s]];
+    end
+    start_accept_log();
+    for (int s = 0; s < SLICES; s++) push_line(s, 1'b0, index[s], tag_of(s, 149), make_line(random_format()));
+    start = cycle;
+    do begin
+      tick();
+      taken = accept_cycle_of(0, {1'b0, tag_of(0, 149), index[0], 1'b0});
+    end while (taken < 0 && cycle - start < 20);
+    if (taken != cycle) begin
+      fail($sformatf("port 0 took the line on cycle %0d, seen on cycle %0d", taken, cycle));
+      stop_run();
+    end
+    for (int s = 1; s < SLICES; s++) expect_accept(s, 1'b0, index[s], tag_of(s, 149), 1'b0, taken);
+    accept_logging = 1'b0;
+    tick();
+    #(period_ns * 0.2);
+    rst_n = 1'b0;
+    tick(20);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    tick(12);
+    for (int s = 0; s < SLICES; s++) begin
+      model_tag[s][0][index[s]] = old_tag[s];
+      model_data[s][0][index[s]] = old_data[s];
+      model_valid[s][0][index[s]] = 1'b1;
+      model_known[s][0][index[s]] = 1'b1;
+    end
+    for (int s = 0; s < SLICES; s++) check_tag(s, 1'b0, index[s]);
+    check_all_clean();
   endtask
 
   // channel sharing, slow channels across slot changes, and fills next to the command
