@@ -217,8 +217,106 @@ floorplan-check-negative: $(BUILD)/4_place.odb
 	done
 	@echo "floorplan check failed on both bad inputs, as it must"
 
-.PHONY: FORCE synth floorplan pdn place cts route eco final gds power-sources views image floorplan-check floorplan-check-negative pnr-script \
-  scan-shift scan-shift-negative
+# Our own checks of the targets that the sign-off leaves out, on one stage of
+# each level: make checks [CHECKS_STAGE=6_route] [SLICE_CHECKS_STAGE=...]
+CHECKS_STAGE ?= 6_final
+SLICE_CHECKS_STAGE ?= $(CHECKS_STAGE)
+CLUSTER_CHECKS_STAGE ?= $(CHECKS_STAGE)
+CHECKS_THREADS ?= 4
+CHECKS_TIMEOUT ?= 1800
+CHECKS_OUT := build/checks
+CHECKS := flat-timing clock-skew partition-outline slice-channels vt-share
+SLICE_DEF = build/rbf_slice/$(SLICE_CHECKS_STAGE).def
+CLUSTER_DEF = build/rbf_cluster/$(CLUSTER_CHECKS_STAGE).def
+SLICE_CHECK_LEFS = $(TECH_LEF) $(STD_LEF_FILES) $(MACRO_LEF_FILES)
+CLUSTER_CHECK_LEFS = $(SLICE_CHECK_LEFS) build/rbf_slice/views/rbf_slice.lef
+LEVEL_STAGE = $(if $(filter rbf_slice,$(BLOCK)),$(SLICE_CHECKS_STAGE),$(CLUSTER_CHECKS_STAGE))
+CHECKS_HOOK_DIR := tools/checks
+export SLICE_CHECKS_STAGE CLUSTER_CHECKS_STAGE LEVEL_STAGE CHECKS_OUT CHECKS_HOOK_DIR
+
+.PHONY: checks checks-parasitics checks-negative signoff $(CHECKS)
+
+checks:
+	$(MAKE) --keep-going $(CHECKS)
+
+# Netlist and parasitics of the level BLOCK
+$(BUILD)/checks/$(LEVEL_STAGE).sha: FORCE
+	$(call stamp,$@,$(BUILD)/$(LEVEL_STAGE).odb checks/parasitics.tcl $(wildcard $(CHECKS_HOOK_DIR)/*.tcl) flow/common.tcl tools/tools.mk,$(STD_LIB_FILES) $(MACRO_LIB_FILES) $(BLOCK_LIB_FILES))
+
+$(BUILD)/checks/$(LEVEL_STAGE).spef: $(BUILD)/checks/$(LEVEL_STAGE).sha
+	@mkdir -p $(BUILD)/logs
+	timeout $(CHECKS_TIMEOUT) $(call PNR_RUN,checks/parasitics.tcl,$(BUILD)/logs/checks_parasitics.log) > /dev/null
+
+checks-parasitics: THREADS := $(CHECKS_THREADS)
+checks-parasitics: $(BUILD)/checks/$(LEVEL_STAGE).spef
+
+# Flat timing, one session a corner
+FLAT_INPUTS = $(foreach file,v spef,build/rbf_slice/checks/$(SLICE_CHECKS_STAGE).$(file) build/rbf_cluster/checks/$(CLUSTER_CHECKS_STAGE).$(file))
+
+$(CHECKS_OUT)/flat.sha: FORCE
+	$(MAKE) BLOCK=rbf_slice checks-parasitics
+	$(MAKE) BLOCK=rbf_cluster checks-parasitics
+	$(call stamp,$@,$(FLAT_INPUTS) checks/flat_timing.tcl constraints/rbf_cluster.func.sdc constraints/rbf_cluster.crossings.sdc constraints/rbf_common.sdc tools/tools.mk,$(STD_LIB_FILES) $(FAST_STD_LIB_FILES) $(MACRO_LIB_FILES))
+
+$(CHECKS_OUT)/flat.slow.txt: THREADS := $(CHECKS_THREADS)
+$(CHECKS_OUT)/flat.slow.txt: $(CHECKS_OUT)/flat.sha
+	FLAT_CORNER=slow timeout $(CHECKS_TIMEOUT) $(call PNR_RUN,checks/flat_timing.tcl,$(CHECKS_OUT)/flat.slow.log) > /dev/null
+	FLAT_CORNER=fast timeout $(CHECKS_TIMEOUT) $(call PNR_RUN,checks/flat_timing.tcl,$(CHECKS_OUT)/flat.fast.log) > /dev/null
+$(CHECKS_OUT)/flat.fast.txt $(CHECKS_OUT)/flat.slow.arrivals.tsv $(CHECKS_OUT)/flat.fast.arrivals.tsv: $(CHECKS_OUT)/flat.slow.txt
+
+flat-timing: $(CHECKS_OUT)/flat.slow.txt
+	python3 checks/flat_timing.py $(CHECKS_OUT)/flat.slow.txt $(CHECKS_OUT)/flat.fast.txt
+
+clock-skew: $(CHECKS_OUT)/flat.slow.txt
+	python3 checks/clock_skew.py $(foreach corner,slow fast,$(corner):$(CHECKS_OUT)/flat.$(corner).txt:$(CHECKS_OUT)/flat.$(corner).arrivals.tsv)
+
+partition-outline:
+	python3 checks/partition_outline.py $(SLICE_DEF) --lef $(SLICE_CHECK_LEFS)
+
+slice-channels:
+	python3 checks/slice_channels.py $(CLUSTER_DEF) --lef $(CLUSTER_CHECK_LEFS)
+
+vt-share:
+	python3 checks/vt_share.py $(SLICE_DEF) $(CLUSTER_DEF)
+
+# Each check must find one fault planted in a copy of its real input
+checks-negative: $(CHECKS_OUT)/flat.slow.txt
+	python3 checks/negative.py $(CHECKS_OUT)/negative --flat $(CHECKS_OUT) \
+	  --slice-def $(SLICE_DEF) --cluster-def $(CLUSTER_DEF) \
+	  --slice-lef $(SLICE_CHECK_LEFS) --cluster-lef $(CLUSTER_CHECK_LEFS)
+
+# Whole sign-off: the slice, the cluster, then our own checks
+signoff:
+	status=0; \
+	signoff run signoff/rbf_slice.toml || status=1; \
+	signoff run signoff/rbf_cluster.toml || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
+
+# Scan shift through every chain of the placed netlist; the cluster's takes
+# the slice's placed netlist for each slice
+scan-shift: $(BUILD)/4_place.odb
+ifeq ($(BLOCK),rbf_cluster)
+	$(MAKE) BLOCK=rbf_slice place
+endif
+	tests/scan_shift.sh $(BLOCK)
+
+# The shift must fail on a chain file one flop longer than the layout's and
+# on a copy of the netlist with the first scan input cut from its chain
+SCAN_BAD := build/scan/$(BLOCK).bad
+scan-shift-negative: scan-shift
+	@mkdir -p $(SCAN_BAD)
+	awk '!/^#/ && !/^ / && !done {$$3 = $$3 + 1; done = 1} {print}' $(BUILD)/scan_chains.txt > $(SCAN_BAD)/long_chain.txt
+	sed '0,/\.SI([^)]*)/s//.SI(1'"'"'b0)/' $(BUILD)/4_place.v > $(SCAN_BAD)/cut_link.v
+	@if tests/scan_shift.sh $(BLOCK) --chains $(SCAN_BAD)/long_chain.txt > $(SCAN_BAD)/long_chain.log; then \
+	  echo "scan shift passed a chain file with a wrong length"; exit 1; \
+	fi
+	@grep -B1 'shifts like' $(SCAN_BAD)/long_chain.log
+	@if SCAN_OUT=$(SCAN_BAD)/build tests/scan_shift.sh $(BLOCK) --netlist $(SCAN_BAD)/cut_link.v > $(SCAN_BAD)/cut_link.log; then \
+	  echo "scan shift passed a netlist with a cut chain"; exit 1; \
+	fi
+	@grep -A1 'bits wrong' $(SCAN_BAD)/cut_link.log | grep -B1 'pattern\|shifts like'
+	@echo "scan shift failed on both bad inputs, as it must"
 
 # Protocol models, outside CI
 model:
