@@ -155,8 +155,9 @@ loaded when it moves to a bank, so the pick does not select among 512 bits in
 the cycle of the read request. The top moves to the next slot once every slice has
 reported done for its current bank, and a slice finishes its old bank's lines
 before it starts on the new bank. The round trip of the report and the new
-bank is five cycles, and three lines take six cycles at eight lanes, so a slot
-change costs no SRAM cycle. During the change two slices can address one bank
+bank is six cycles, because the bank passes a stage of its own on its way
+from the slot register to the register beside each slice. Three lines take
+six cycles at eight lanes, so a slot change costs no SRAM cycle. During the change two slices can address one bank
 for at most those last lines, which costs DRAM bandwidth only. Each slice also
 reports which banks still hold pending lines, and the top skips a slot in which
 no slice has work, so a sparse flush does not wait through empty slots.
@@ -331,6 +332,12 @@ side performs one register access, holds the read data, and raises an
 acknowledge level that crosses back the same way. Address, data and read data
 are qualified by the synchronized levels. The crossings are bounded by
 ``set_max_delay -ignore_clock_latency`` of one ``clk`` period.
+
+A slice access travels up to 600 um of spine each way, more than one cycle
+of wire. On its way out it passes a stage of its own for each slice and then
+the register beside the slice, and the answer comes back through the
+register beside the slice, a stage on the way and the bus's answer register.
+The handshake hides these cycles from the requester.
 
 Clock trees
 ~~~~~~~~~~~

@@ -1,9 +1,11 @@
 // Register bus to the top registers and the slices
 //
-// The top's registers answer on the edge after the request, and so does any
-// unmapped address. A slice access goes out through a register beside the
-// slice. The slice's answer comes back through a register beside the slice
-// and another one at the bus, since the slices stand up to 600 um from it.
+// The top's registers answer two edges after the request, and so does any
+// unmapped address. A slice access passes a stage of its own for each slice
+// and then a register beside the slice, since the slices stand up to 600 um
+// from the port and one cycle does not cover that wire. The slice's answer
+// comes back the same way, through a register beside the slice and one on the
+// way, and every answer leaves the bus through one more register.
 module rbf_regbus
   import rbf_pkg::*;
 (
@@ -107,7 +109,31 @@ module rbf_regbus
 
   assign meta_base = meta_base_q;
 
-  // registers beside the slices
+  // a stage for each slice on the way out
+  logic [SLICES-1:0]       forward_req;
+  logic [SLICES-1:0]       forward_write;
+  logic [SLICES-1:0][7:0]  forward_addr;
+  logic [SLICES-1:0][31:0] forward_wdata;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      forward_req <= '0;
+      forward_write <= '0;
+      forward_addr <= '0;
+      forward_wdata <= '0;
+    end else begin
+      forward_req <= slice_select;
+      for (int s = 0; s < SLICES; s++) begin
+        if (slice_select[s]) begin
+          forward_write[s] <= bus_write;
+          forward_addr[s] <= bus_addr[7:0];
+          forward_wdata[s] <= bus_wdata;
+        end
+      end
+    end
+  end
+
+  // registers beside the slices, and the answer's way back
   logic [SLICES-1:0]       req_q;
   logic [SLICES-1:0]       write_q;
   logic [SLICES-1:0][7:0]  addr_q;
@@ -128,14 +154,14 @@ module rbf_regbus
       ack_q <= '0;
       rdata_q <= '0;
     end else begin
-      req_q <= slice_select;
+      req_q <= forward_req;
       ack_side <= rbus_ack;
       ack_q <= ack_side;
       for (int s = 0; s < SLICES; s++) begin
-        if (slice_select[s]) begin
-          write_q[s] <= bus_write;
-          addr_q[s] <= bus_addr[7:0];
-          wdata_q[s] <= bus_wdata;
+        if (forward_req[s]) begin
+          write_q[s] <= forward_write[s];
+          addr_q[s] <= forward_addr[s];
+          wdata_q[s] <= forward_wdata[s];
         end
         if (rbus_ack[s]) begin
           rdata_side[s] <= rbus_rdata[s];
@@ -152,13 +178,29 @@ module rbf_regbus
   assign rbus_addr = addr_q;
   assign rbus_wdata = wdata_q;
 
-  // answer
+  // answer register
+  logic [31:0] answer;
+  logic        answer_ack;
+  logic [31:0] answer_rdata;
+
   always_comb begin
-    bus_ack = local_ack | (|ack_q);
-    bus_rdata = local_ack ? local_rdata : '0;
+    answer = local_ack ? local_rdata : '0;
     for (int s = 0; s < SLICES; s++) begin
-      bus_rdata = bus_rdata | (ack_q[s] ? rdata_q[s] : '0);
+      answer = answer | (ack_q[s] ? rdata_q[s] : '0);
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      answer_ack <= 1'b0;
+      answer_rdata <= '0;
+    end else begin
+      answer_ack <= local_ack | (|ack_q);
+      answer_rdata <= answer;
+    end
+  end
+
+  assign bus_ack = answer_ack;
+  assign bus_rdata = answer_rdata;
 
 endmodule

@@ -25,11 +25,26 @@ module rbf_slot
   endfunction
 
   logic [3:0]              slot_q;
+  logic [SLICES-1:0][3:0]  bank_ahead_q;
   logic [SLICES-1:0][3:0]  bank_q;
   logic [SLICES-1:0]       done_q;
   logic [SLICES-1:0][3:0]  done_bank_q;
   logic [SLICES-1:0][15:0] pending_q;
   logic [15:0]             work_q;
+
+  // Each slice's bank passes a stage of its own on the way to the register
+  // beside the slice, because the slot register cannot reach both ends of
+  // the column in one cycle. The round trip of report and bank is then six
+  // cycles, which the last SLOT_LEAD lines of a bank still cover.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_ahead_q <= '0;
+    end else begin
+      for (int s = 0; s < SLICES; s++) begin
+        bank_ahead_q[s] <= bank_of(s, slot_q);
+      end
+    end
+  end
 
   // reports and banks beside the slices
   always_ff @(posedge clk) begin
@@ -39,9 +54,7 @@ module rbf_slot
       done_bank_q <= '0;
       pending_q <= '0;
     end else begin
-      for (int s = 0; s < SLICES; s++) begin
-        bank_q[s] <= bank_of(s, slot_q);
-      end
+      bank_q <= bank_ahead_q;
       done_q <= slot_done;
       done_bank_q <= slot_done_bank;
       pending_q <= slot_pending;
