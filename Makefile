@@ -79,7 +79,7 @@ define stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stage inputs changed: $(1)"; fi
 endef
 
-.PHONY: FORCE synth floorplan pdn place cts route eco final gds power-sources views image floorplan-check floorplan-check-negative pnr-script
+.PHONY: FORCE synth floorplan pdn place cts groute route eco final gds power-sources views image floorplan-check floorplan-check-negative pnr-script
 
 # Synthesis
 $(BUILD)/synth/inputs.sha: $(BLOCK_LIB_FILES) $(FAST_BLOCK_LIB_FILES) FORCE
@@ -102,7 +102,9 @@ $(BUILD)/4_place.sha: $(BUILD)/3_pdn.sha FORCE
 	$(call stamp,$@,$< flow/place.tcl $(FLOW_COMMON),$(LAYOUT_SETTINGS))
 $(BUILD)/5_cts.sha: $(BUILD)/4_place.sha FORCE
 	$(call stamp,$@,$< flow/cts.tcl $(FLOW_COMMON),$(LAYOUT_SETTINGS))
-$(BUILD)/6_route.sha: $(BUILD)/5_cts.sha FORCE
+$(BUILD)/6_groute.sha: $(BUILD)/5_cts.sha FORCE
+	$(call stamp,$@,$< flow/groute.tcl $(FLOW_COMMON),$(LAYOUT_SETTINGS))
+$(BUILD)/6_route.sha: $(BUILD)/6_groute.sha FORCE
 	$(call stamp,$@,$< flow/route.tcl $(FLOW_COMMON),$(LAYOUT_SETTINGS))
 $(BUILD)/6_eco.sha: $(BUILD)/6_route.sha FORCE
 	$(call stamp,$@,$< flow/eco.tcl $(FLOW_COMMON),$(LAYOUT_SETTINGS))
@@ -113,7 +115,8 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.sha $(BUILD)/synth/$(BLOCK).v
 $(BUILD)/3_pdn.odb: $(BUILD)/3_pdn.sha $(BUILD)/2_floorplan.odb
 $(BUILD)/4_place.odb: $(BUILD)/4_place.sha $(BUILD)/3_pdn.odb
 $(BUILD)/5_cts.odb: $(BUILD)/5_cts.sha $(BUILD)/4_place.odb
-$(BUILD)/6_route.odb: $(BUILD)/6_route.sha $(BUILD)/5_cts.odb
+$(BUILD)/6_groute.odb: $(BUILD)/6_groute.sha $(BUILD)/5_cts.odb
+$(BUILD)/6_route.odb: $(BUILD)/6_route.sha $(BUILD)/6_groute.odb
 $(BUILD)/6_eco.odb: $(BUILD)/6_eco.sha $(BUILD)/6_route.odb
 $(BUILD)/6_final.odb: $(BUILD)/6_final.sha $(BUILD)/6_eco.odb
 
@@ -154,6 +157,7 @@ floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 place: $(BUILD)/4_place.odb
 cts: $(BUILD)/5_cts.odb
+groute: $(BUILD)/6_groute.odb
 route: $(BUILD)/6_route.odb
 eco: $(BUILD)/6_eco.odb
 final: $(BUILD)/6_final.gds

@@ -41,6 +41,12 @@ proc read_physical_libraries {} {
 }
 
 proc read_constraints {} {
+  read_timing_constraints
+  source $::platform/setRC.tcl
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+proc read_timing_constraints {} {
   read_sdc $::env(FLOW_SDC)
 
   # The functional SDC holds test_scan_en low. The flow frees it so that
@@ -50,9 +56,15 @@ proc read_constraints {} {
   # The scan enable settles long before a shift clock, so only its hold
   # counts here; the shift mode times its setup at 10 ns.
   set_false_path -setup -from [get_ports test_scan_en]
+}
 
-  source $::platform/setRC.tcl
-  set_dont_use $::env(DONT_USE_CELLS)
+# The SDC picks the register nearest the mean clock arrival as the reference
+# of the port budgets when it is read. Read before any wires are estimated,
+# it took one 18 ps early of the mean at the fast corner, which cost hold on
+# every fill bit, so it is read again on the wires of each stage.
+proc reread_constraints {} {
+  read_timing_constraints
+  set_propagated_clock [all_clocks]
 }
 
 # Needs the tracks of the floorplan
@@ -106,6 +118,7 @@ proc routed_report {name} {
   foreach corner $::flow_corners {
     read_spef -corner $corner $::build/$name.spef
   }
+  reread_constraints
   stage_report $name
   report_clock_skew >> $::build/reports/$name.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::build/reports/$name.rpt

@@ -17,15 +17,14 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clu
   -max_skew $cts_max_skew {*}$distance
 attach_macro_clocks $macro_clocks
 
-# Port budgets count from the mean arrival of the built tree
 set_propagated_clock [all_clocks]
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
-
 estimate_parasitics -placement
 repair_clock_nets
 estimate_parasitics -placement
+
+# Port budgets count from the mean arrival of the built tree
+set ::clock_tree_built 1
+reread_constraints
 repair_timing -setup
 if {[info exists hold_cells]} {
   unset_dont_use [get_lib_cells $hold_cells]

@@ -12,6 +12,7 @@ set_propagated_clock [all_clocks]
 # cells that the repair added, sized or moved, and keeps every other wire
 global_route -start_incremental
 estimate_parasitics -global_routing
+reread_constraints
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 # Global routes read lower slews than extraction does (a hold buffer's input
