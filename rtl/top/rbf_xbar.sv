@@ -74,12 +74,26 @@ module rbf_xbar
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
     logic       ingress_clk;
     logic       transport_clk;
+    logic [3:0] grant_age;
     beat_t      ingress_q;
     beat_t      transport_q;
 
+    // The ingress register opens on every edge where a beat may arrive,
+    // which is the edge g+6 of each grant, and not on flush_valid itself: a
+    // gate takes its clock well before the registers behind it, and the
+    // slice's output did not reach its enable in time. A returned grant
+    // loads a beat that ingress_valid never passes on.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        grant_age <= '0;
+      end else begin
+        grant_age <= {grant_age[2:0], grant_side[s]};
+      end
+    end
+
     rbf_clock_gate u_ingress_gate (
       .clk(clk),
-      .enable(flush_valid[s]),
+      .enable(grant_age[3]),
       .test_mode(test_mode),
       .gated_clk(ingress_clk)
     );
@@ -396,6 +410,9 @@ module rbf_xbar
 
     assert property (@(posedge clk) disable iff (!rst_n) transport_valid[s] |-> scheduled)
       else $error("rbf_xbar: beat from slice %0d without a grant", s);
+
+    assert property (@(posedge clk) disable iff (!rst_n) flush_valid[s] |-> g_slice[s].grant_age[3])
+      else $error("rbf_xbar: beat from slice %0d outside the edge of its grant", s);
 
     assert property (@(posedge clk) disable iff (!rst_n) request_count[s] != '1)
       else $error("rbf_xbar: request count of slice %0d overflows", s);
