@@ -321,7 +321,6 @@ module rbf_cluster
     rbf_fill_stage u_fill_stage (
       .clk(clk),
       .rst_n(core_rst_n),
-      .test_mode(test_mode),
       .port_valid(port_fill_valid[s]),
       .port_ready(port_fill_ready[s]),
       .port_addr(port_fill_addr[s]),

@@ -2,13 +2,16 @@
 //
 // A beat accepted at the port is registered here and taken by the slice on
 // the next edge. There is no skid buffer: the slice keeps room for the beats
-// that can still arrive after its fill_ready falls.
+// that can still arrive after its fill_ready falls. The beat registers take
+// the port on every edge, since the slice reads them only with slice_valid.
+// A clock gate or an enable would put the port's valid, which arrives 300 ps
+// into the cycle, in front of all 282 of them: the gate takes its clock well
+// ahead of its registers, and the enable needs a buffer tree.
 module rbf_fill_stage
   import rbf_pkg::*;
 (
   input  logic                      clk,
   input  logic                      rst_n,
-  input  logic                      test_mode,
 
   input  logic                      port_valid,
   output logic                      port_ready,
@@ -22,20 +25,12 @@ module rbf_fill_stage
 );
 
   logic                      accept;
-  logic                      beat_clk;
   logic                      ready_q;
   logic                      valid_q;
   logic [FILL_ADDR_BITS-1:0] addr_q;
   logic [BEAT_BITS-1:0]      data_q;
 
   assign accept = port_valid & ready_q;
-
-  rbf_clock_gate u_beat_gate (
-    .clk(clk),
-    .enable(accept),
-    .test_mode(test_mode),
-    .gated_clk(beat_clk)
-  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -47,7 +42,7 @@ module rbf_fill_stage
     end
   end
 
-  always_ff @(posedge beat_clk) begin
+  always_ff @(posedge clk) begin
     addr_q <= port_addr;
     data_q <= port_data;
   end

@@ -214,7 +214,7 @@ module rbf_xbar
       end
       for (int c = 0; c < CHANNELS; c++) begin
         if (|grant[c]) begin
-          above_last[c] <= ~((grant[c] << 1) - SLICES'(1));
+          above_last[c] <= ~((pick[c] << 1) - SLICES'(1));
         end
       end
       prefer_high <= prefer_high ^ double;
@@ -252,7 +252,10 @@ module rbf_xbar
     end
   end
 
-  // request counts
+  // Request and credit counts. The grant is the last signal of the cycle,
+  // so both counts are worked out with and without it and the grant only
+  // chooses between them; one adder behind the arbitration missed setup by
+  // up to 120 ps at global route.
   logic [SLICES-1:0][COUNT_BITS-1:0] request_count;
 
   always_ff @(posedge clk) begin
@@ -261,10 +264,12 @@ module rbf_xbar
       has_request <= '0;
     end else begin
       for (int s = 0; s < SLICES; s++) begin
-        logic [COUNT_BITS-1:0] count_next;
-        count_next = request_count[s] + COUNT_BITS'(ingress_count[s]) + COUNT_BITS'(slice_returned[s]) - COUNT_BITS'(granted[s]);
-        request_count[s] <= count_next;
-        has_request[s] <= |count_next;
+        logic [COUNT_BITS-1:0] count_kept;
+        logic [COUNT_BITS-1:0] count_taken;
+        count_kept = request_count[s] + COUNT_BITS'(ingress_count[s]) + COUNT_BITS'(slice_returned[s]);
+        count_taken = count_kept - COUNT_BITS'(1);
+        request_count[s] <= granted[s] ? count_taken : count_kept;
+        has_request[s] <= granted[s] ? |count_taken : |count_kept;
       end
     end
   end
@@ -281,13 +286,18 @@ module rbf_xbar
     end else begin
       credit_pulse <= wch_credit;
       for (int c = 0; c < CHANNELS; c++) begin
-        logic [6:0] credit_next;
-        credit_next = credit_count[c] + 7'(channel_returned[c]) + 7'(credit_pulse[c]) - 7'(|grant[c]);
-        if (credit_next > FULL_CREDITS) begin
-          credit_next = FULL_CREDITS;
+        logic [6:0] credit_kept;
+        logic [6:0] credit_taken;
+        credit_kept = credit_count[c] + 7'(channel_returned[c]) + 7'(credit_pulse[c]);
+        credit_taken = credit_kept - 7'd1;
+        if (credit_kept > FULL_CREDITS) begin
+          credit_kept = FULL_CREDITS;
         end
-        credit_count[c] <= credit_next;
-        has_credit[c] <= |credit_next;
+        if (credit_taken > FULL_CREDITS) begin
+          credit_taken = FULL_CREDITS;
+        end
+        credit_count[c] <= (|grant[c]) ? credit_taken : credit_kept;
+        has_credit[c] <= (|grant[c]) ? |credit_taken : |credit_kept;
       end
     end
   end
