@@ -1,7 +1,6 @@
 # Continuous integration: the function checks of both levels, then the flow
 # at full size, the early constraint check on each placed level and our own
-# floorplan checks. The slice is routed; the cluster stops after placement
-# until its routing converges within the CI time.
+# floorplan checks. Both levels are routed.
 
 CI_OUT := build/ci
 
@@ -25,3 +24,4 @@ ci-cluster: ci-slice
 	$(MAKE) BLOCK=rbf_cluster place
 	signoff run signoff/rbf_cluster.toml --early build/rbf_cluster/4_place.def --out $(CI_OUT)/rbf_cluster.early
 	$(MAKE) BLOCK=rbf_cluster floorplan-check
+	$(MAKE) BLOCK=rbf_cluster route

@@ -350,6 +350,14 @@ count from the mean clock arrival at the port registers, so insertion delay is
 not charged to them, but every port register in the slices and the spine must
 arrive within 5% of the period (37 ps) of that mean at every corner.
 
+The top's tree is built on placement estimates, which the global routes of
+the crowded spine exceed unevenly: branches there came out up to 60 ps later
+than those of the west strip. It is therefore evened out again once the
+global routes exist, before timing repair. Clock gates sit high in the tree,
+so no gate in the top takes its enable from a port or a slice pin: the fill
+registers load on every edge, and each ingress stage opens on the edge that
+its grant allows.
+
 Design for test
 ~~~~~~~~~~~~~~~
 

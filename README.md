@@ -63,10 +63,10 @@ The test command, which `.ci/run` calls, is
 It runs the sign-off command's function checks (lock, design, bench) on both
 levels, synthesizes and places both levels at full size, runs the early
 constraint check on each placed level and the project's floorplan check
-(and its check on bad inputs), and takes the slice through its clock tree and
-detailed routing.
+(and its check on bad inputs), and takes both levels through detailed
+routing.
 
-Other targets: `make synth|floorplan|pdn|place|cts|route BLOCK=rbf_slice|rbf_cluster`,
+Other targets: `make synth|floorplan|pdn|place|cts|groute|route|eco|final BLOCK=rbf_slice|rbf_cluster`,
 `make views` (the slice's abstract and timing views), `make image BLOCK=...`,
 `make model` (the protocol models, outside CI), `tests/bench.sh [RUN...]`,
 `tests/lane_rate.sh`, `tests/four_state.sh xcheck`.
