@@ -9,22 +9,32 @@ counts standard cells, and utilization is over the core with the macros.
 Synthesis slack is before any repair, with ideal clocks. Every row of commit
 9035d74 comes from one ``make ci`` run.
 
-=======  =======  =========  ======  ========  ====  ========  ===  ===============
-Commit   Level    Stage      WNS     TNS       Hold  Overflow  DRC  Area um2 (util)
-=======  =======  =========  ======  ========  ====  ========  ===  ===============
-9035d74  slice    synth      -167.8  -173,847  n/a   n/a       n/a  18,165
-9035d74  slice    floorplan  -236.4  -245,003  -7.1  n/a       n/a  7,508 (63.1%)
-9035d74  slice    place      +31.3   0         -6.9  n/a       n/a  7,895 (64.4%)
-9035d74  slice    cts        +6.6    0         +6.8  n/a       n/a  8,592 (66.6%)
-9035d74  slice    groute     -64.3   -388      +6.5  13,663    n/a  8,783 (67.2%)
-9035d74  slice    route      n/a     n/a       n/a   n/a       85   n/a
-9035d74  cluster  synth      -518.3  -6,826    n/a   n/a       n/a  n/a
-9035d74  cluster  floorplan  -484.9  -3,879    -7.1  n/a       n/a  6,324 (67.7%)
-9035d74  cluster  place      +29.4   0         -5.5  n/a       n/a  7,716 (68.0%)
-=======  =======  =========  ======  ========  ====  ========  ===  ===============
+=======  =======  =========  ======  ========  =====  ========  ===  ===============
+Commit   Level    Stage      WNS     TNS       Hold   Overflow  DRC  Area um2 (util)
+=======  =======  =========  ======  ========  =====  ========  ===  ===============
+9035d74  slice    synth      -167.8  -173,847  n/a    n/a       n/a  18,165
+9035d74  slice    floorplan  -236.4  -245,003  -7.1   n/a       n/a  7,508 (63.1%)
+9035d74  slice    place      +31.3   0         -6.9   n/a       n/a  7,895 (64.4%)
+9035d74  slice    cts        +6.6    0         +6.8   n/a       n/a  8,592 (66.6%)
+9035d74  slice    groute     -64.3   -388      +6.5   13,663    n/a  8,783 (67.2%)
+9035d74  slice    route      n/a     n/a       n/a    n/a       85   n/a
+9035d74  cluster  synth      -518.3  -6,826    n/a    n/a       n/a  n/a
+9035d74  cluster  floorplan  -484.9  -3,879    -7.1   n/a       n/a  6,324 (67.7%)
+9035d74  cluster  place      +29.4   0         -5.5   n/a       n/a  7,716 (68.0%)
+2a5e7af  cluster  synth      -143.1  -44,710   n/a    n/a       n/a  164,389
+2a5e7af  cluster  floorplan  +44.1   0         -7.1   n/a       n/a  6,692 (68.2%)
+2a5e7af  cluster  place      -64.0   -106      +22.9  n/a       n/a  8,224 (68.6%)
+2a5e7af  cluster  cts        -161.4  -6,611    +3.1   n/a       n/a  9,141 (68.9%)
+2a5e7af  cluster  groute     -71.8   -70,219   +0.8   190       n/a  11,415 (69.5%)
+2a5e7af  cluster  route      -69.1   -43,225   +0.6   n/a       0    11,415 (69.5%)
+2a5e7af  cluster  eco        -111.2  -5,661    +0.6   n/a       0    11,987 (69.6%)
+=======  =======  =========  ======  ========  =====  ========  ===  ===============
 
-The cluster's utilization counts the eight slices as macros. Its synthesis
-area (160,467 um2) includes them.
+The cluster's utilization counts the eight slices as macros, and its
+synthesis area includes them. The rows of commit 2a5e7af come from one
+``make BLOCK=rbf_cluster final`` run (``cluster-route.rst``); the cluster's
+overflow counts gcell edges over the adjusted capacity, and its route and
+ECO slack is on extracted wires.
 
 Records
 -------
@@ -39,6 +49,7 @@ Record                      Decision
 `synthesis-lanes.rst`_      Eight lanes kept, though four come nearer 38,000 cells
 `slice-placement.rst`_      Slice placed at full size within the target; tree and route open
 `cluster-placement.rst`_    Cluster placed at full size; the top's tree and route open
+`cluster-route.rst`_        Cluster routed with 0 router violations; setup at SS -119 ps open
 ==========================  ==================================================================
 
 .. _bench-rate.rst: bench-rate.rst
@@ -47,6 +58,7 @@ Record                      Decision
 .. _synthesis-lanes.rst: synthesis-lanes.rst
 .. _slice-placement.rst: slice-placement.rst
 .. _cluster-placement.rst: cluster-placement.rst
+.. _cluster-route.rst: cluster-route.rst
 
 Pictures
 --------

@@ -1,0 +1,102 @@
+Cluster clock tree and routing
+==============================
+
+Runs: ``make BLOCK=rbf_cluster final`` on the slice closed through its own
+flow, with views from its filled block. Figures up to the ECO are the flow's
+own (``build/rbf_cluster/reports/*.rpt``), with both corners in one session;
+the last rows are from ``signoff run signoff/rbf_cluster.toml --only
+slack,electrical,clocks``, one corner a session on its own extraction.
+
+The top now reaches detailed routing with no router violations, in about
+seven minutes after synthesis. Setup at SS is still short by 119 ps on one
+ingress path and by up to 42 ps on fill paths, and hold at FF is met by
+1 ps.
+
+Causes and fixes
+----------------
+
+*Long one-cycle paths through the spine.* At the first global route the
+register bus side registers missed by 58 to 60 ps and the slot banks by
+56 ps, because each crossed up to 600 um from one register in one cycle. The bus now has a
+forward stage for each slice and an answer register, and each slot bank a
+stage of its own. The port's handshake hides the bus cycles. The slot round
+trip grows from five to six cycles, and the bench's sparse flush takes 55
+cycles instead of 53.
+
+*Reference of the port budgets.* The SDC takes the register nearest the mean
+clock arrival as the reference when it is read, and every stage read it
+before it had wires. At global route the chosen register lay 18 ps ahead of
+the mean at FF, which cost hold on every fill bit:
+
+.. code-block:: text
+
+   reference transport_q[105] of slice 3     hold -7.15 ps
+   SDC read again on the global routes       hold -0.77 ps (transport_q[101])
+
+Each stage now reads the SDC again once its parasitics are in.
+
+*Clock gates behind ports.* A gate takes its clock well ahead of its
+registers. The ingress gate's enable came from the slice's ``flush_valid``
+(-32 ps after the tree, -45 ps once the gate was fenced beside the slice),
+and the fill stage's from the port's valid (-99 ps). Each ingress gate now
+opens on edge g+6 of its grant, from a four-stage chain beside the slice, and
+the fill beat registers take the port on every edge, since the slice reads
+them only with its valid. An enable in place of the gate was worse (-102 ps),
+because the port's valid then drives a tree to all 282 registers, and hold
+cells on its trunk delay every bit.
+
+*Arbitration depth.* The request and credit counts added the grant as the
+last term (credit count -120 ps at global route). Both are now worked out
+with and without the grant, which only chooses.
+
+*Clock tree on the routes.* The tree is balanced on placement estimates. On
+the global routes the fill stages came out 39 to 58 ps early and the ingress
+stages of slices 3 to 7 up to 59 ps late (SS). The tree is now evened out on
+the global routes before repair (``repair_clock_tree``, see
+``tools/README.rst``). On the same database the timer's skew fell from 218 to
+179 ps and the total negative slack before repair from -68,954 to -6,251 ps.
+
+*Slice pins.* The default abstract grows the slice's shapes until they merge,
+and over the east pin column it covered the wires that leave the pins inside
+the slice. The router then left 65 spacing faults and 4 shorts at the same few
+pins of every slice. Blocking every layer to the edge left a short at every
+north test pin instead (121 faults), where the router drops a via into the
+slice's M6; an M6 blockage over those pins did not stop it. The abstract now
+keeps the shapes as drawn within 1 um of the edge, which routes with none.
+
+Runs
+----
+
+=====  ===============================================  ========  ========  ========  ===========  ====
+Run    Change                                           Stage     WNS ps    TNS ps    Hold ps      DRC
+=====  ===============================================  ========  ========  ========  ===========  ====
+A      bus and slot stages                              groute    -7.6      -2,230    -9.28        n/a
+B      SDC read on wires, gate fence                    groute    -45.3     -39,584   +3.04        n/a
+C      ingress gate from the grant chain                groute    -24.5     -10,634   -0.77        n/a
+G      fill registers every edge, count selects         groute    -7.1      -291      +0.01        n/a
+G                                                       route     n/a       n/a       n/a          65
+L      abstract drawn at the edge                       groute    -71.8     -70,219   +0.81        n/a
+L                                                       route     -69.1     -43,225   +0.63        0
+L                                                       eco       -111.2    -5,661    +0.60        0
+L      sign-off SS / FF (func)                          final     -118.6    n/a       +1.1 (FF)    n/a
+=====  ===============================================  ========  ========  ========  ===========  ====
+
+The flow placed 16,871 hold cells by run G's global route and 32,209 by
+run L's ECO, against 12,894 before this work. Global routing left 79 to 1,153 gcell edges over
+the adjusted capacity (a quarter of each layer kept back), never over the
+real one, all by the crossbar (x 240 to 280 um, y 400 to 900 um); run L
+routed clean with 190.
+
+What is open
+------------
+
+The same RTL and flow gave -7 to -72 ps at global route from one synthesis
+to the next, since the top's synthesis reads the slice's abstract and each
+new abstract gave a different netlist. The placer draws all eight ingress
+stages to the crossbar, up to 400 um from their slices; fencing them beside
+the slices crowded the spine and stretched the scan links, which the chain
+order (by each gate's mean x) sends across the die. The worst path of run L
+is such a stage: 13 buffers of wire from slice 0, into a register that the
+ECO left alone on a leaf, 150 ps ahead of its stage. The fill inputs have no
+room left between setup at SS and hold at FF. Their registers' clock, routed
+through the channels, runs early at SS and late at FF against the mean.
