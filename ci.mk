@@ -33,4 +33,6 @@ ci-cluster: ci-slice
 	$(MAKE) BLOCK=rbf_cluster place
 	signoff run signoff/rbf_cluster.toml --early build/rbf_cluster/4_place.def --out $(CI_OUT)/rbf_cluster.early
 	$(MAKE) BLOCK=rbf_cluster floorplan-check
-	$(MAKE) BLOCK=rbf_cluster equivalence EQUIVALENCE_STAGE=4_place
+	$(MAKE) BLOCK=rbf_cluster final
+	signoff run signoff/rbf_cluster.toml --only $(LAYOUT_CHECKS) --out $(CI_OUT)/rbf_cluster.layout
+	$(MAKE) BLOCK=rbf_cluster equivalence

@@ -20,6 +20,7 @@ foreach corner $flow_corners {
 # The router then redoes only the nets of the cells that the repair added,
 # sized or moved, and keeps every other wire
 global_route -start_incremental
+reread_constraints
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 repair_design -slew_margin $eco_slew_margin

@@ -33,10 +33,20 @@ Commit   Level    Stage      WNS     TNS       Hold   Overflow  DRC  Area um2 (u
 1ef277f  cluster  synth      -140.6  n/a       n/a    n/a       n/a  n/a
 1ef277f  cluster  floorplan  +42.2   0         -7.1   n/a       n/a  6,459 (68.2%)
 1ef277f  cluster  place      -28.6   -58.7     +22.8  n/a       n/a  8,006 (68.6%)
+2a5e7af  cluster  synth      -143.1  -44,710   n/a    n/a       n/a  164,389
+2a5e7af  cluster  floorplan  +44.1   0         -7.1   n/a       n/a  6,692 (68.2%)
+2a5e7af  cluster  place      -64.0   -106      +22.9  n/a       n/a  8,224 (68.6%)
+2a5e7af  cluster  cts        -161.4  -6,611    +3.1   n/a       n/a  9,141 (68.9%)
+2a5e7af  cluster  groute     -71.8   -70,219   +0.8   190       n/a  11,415 (69.5%)
+2a5e7af  cluster  route      -69.1   -43,225   +0.6   n/a       0    11,415 (69.5%)
+2a5e7af  cluster  eco        -111.2  -5,661    +0.6   n/a       0    11,987 (69.6%)
 =======  =======  =========  ======  ========  =====  ========  ===  ===============
 
-The cluster's utilization counts the eight slices as macros. Its synthesis
-area (160,467 um2) includes them.
+The cluster's utilization counts the eight slices as macros, and its
+synthesis area includes them. The rows of commit 2a5e7af come from one
+``make BLOCK=rbf_cluster final`` run (``cluster-route.rst``); the cluster's
+overflow counts gcell edges over the adjusted capacity, and its route and
+ECO slack is on extracted wires.
 
 Records
 -------
@@ -54,6 +64,7 @@ Record                      Decision
 `record-channel.rst`_       Records on their own address's channel, in a queue of their own
 `slice-closure.rst`_        Capture registers in the pin channels, chains by clock gate, port
                             buffers, gated scan outputs, ECO on extracted wires, M5 pitch 2.7 um
+`cluster-route.rst`_        Cluster routed with 0 router violations; setup at SS -119 ps open
 ==========================  ==================================================================
 
 .. _bench-rate.rst: bench-rate.rst
@@ -64,6 +75,7 @@ Record                      Decision
 .. _cluster-placement.rst: cluster-placement.rst
 .. _record-channel.rst: record-channel.rst
 .. _slice-closure.rst: slice-closure.rst
+.. _cluster-route.rst: cluster-route.rst
 
 Pictures
 --------
