@@ -40,8 +40,24 @@ Commit   Level    Stage      WNS     TNS       Hold   Overflow  DRC  Area um2 (u
 2a5e7af  cluster  groute     -71.8   -70,219   +0.8   190       n/a  11,415 (69.5%)
 2a5e7af  cluster  route      -69.1   -43,225   +0.6   n/a       0    11,415 (69.5%)
 2a5e7af  cluster  eco        -111.2  -5,661    +0.6   n/a       0    11,987 (69.6%)
+c7eebc4  slice    synth      n/a     n/a       n/a    n/a       n/a  35,857 cells
+c7eebc4  slice    place      +41.0   0         +19.9  n/a       n/a  7,895 (64.5%)
+c7eebc4  slice    cts        +2.9    0         +6.9   n/a       n/a  8,158 (65.3%)
+c7eebc4  slice    groute     +21.0   0         +9.4   n/a       n/a  8,266 (65.7%)
+c7eebc4  slice    route      +23.8   0         +10.2  n/a       0    8,266 (65.7%)
+c7eebc4  slice    eco        +23.8   0         +10.2  n/a       0    8,269 (65.7%)
+c7eebc4  cluster  synth      n/a     n/a       n/a    n/a       n/a  30,282 cells
+c7eebc4  cluster  place      +30.9   0         +22.7  n/a       n/a  8,103 (68.6%)
+c7eebc4  cluster  cts        -166.4  -7,715    +6.7   n/a       n/a  8,879 (68.8%)
+c7eebc4  cluster  groute     -34.9   -12,145   +3.9   n/a       n/a  10,091 (69.1%)
+c7eebc4  cluster  route      -40.3   -4,604    +9.7   n/a       0    10,091 (69.1%)
+c7eebc4  cluster  eco        -181.3  -3,012    +9.7   n/a       0    10,205 (69.2%)
 =======  =======  =========  ======  ========  =====  ========  ===  ===============
 
+The rows of commit c7eebc4 come from one ``make BLOCK=rbf_cluster final``
+run, which built the slice first; at the cluster's ECO the worst path is an
+ingress register of slice 6 that the placer drew to the crossbar, seven
+buffers of wire from the slice (-181.3 ps against -40.3 ps after routing).
 The cluster's utilization counts the eight slices as macros, and its
 synthesis area includes them. The rows of commit 2a5e7af come from one
 ``make BLOCK=rbf_cluster final`` run (``cluster-route.rst``); the cluster's
