@@ -1,8 +1,10 @@
 # Continuous integration: the function checks of both levels with mutants,
 # then the flow at full size, the early constraint check on each placed
 # level, our own floorplan checks, the sign-off's macro, grid, routing and
-# slack checks on each routed level, and the equivalence of the last netlist
-# with the RTL. A miss fails CI unless signoff/pending lists it.
+# slack checks on the routed slice, and the equivalence of each level's last
+# netlist with the RTL. A miss fails CI unless signoff/pending lists it. The
+# cluster is routed, filled and proved, but its layout checks took more than
+# 25 minutes and run in make signoff for now.
 
 CI_OUT := build/ci
 
@@ -34,5 +36,4 @@ ci-cluster: ci-slice
 	signoff run signoff/rbf_cluster.toml --early build/rbf_cluster/4_place.def --out $(CI_OUT)/rbf_cluster.early
 	$(MAKE) BLOCK=rbf_cluster floorplan-check
 	$(MAKE) BLOCK=rbf_cluster final
-	signoff run signoff/rbf_cluster.toml --only $(LAYOUT_CHECKS) --out $(CI_OUT)/rbf_cluster.layout
 	$(MAKE) BLOCK=rbf_cluster equivalence
