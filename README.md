@@ -55,7 +55,8 @@ Closed:
 Open (listed in `signoff/pending` where the sign-off command judges them):
 
 - Cluster setup at SS (-118.6 ps): ingress registers drawn to the crossbar and fill inputs between setup at SS and hold at FF; the top's clock tree does not yet meet the 120 ps skew across the cluster.
-- The cluster's whole sign-off run, the flat timing and skew checks on the final cluster, and IR drop from the bumps.
+- The cluster's whole sign-off run and its layout checks in CI, the flat timing and skew checks on the final cluster, and IR drop from the bumps.
+- Mutants of the cluster: 25 of 30 caught against 26 after the spine stages changed its draw.
 - Routed slice utilization 65.8% against 63% plus or minus two points.
 - RTL freeze: the top's RTL still changes with its timing closure.
 
@@ -69,9 +70,10 @@ It runs the sign-off command's function checks (lock, design, bench,
 mutants) on both levels, synthesizes and places both levels at full size,
 runs the early constraint check on each placed level and the project's
 floorplan check (and its check on bad inputs), takes both levels to their
-filled GDS, runs the sign-off's macro, grid, routing and slack checks on each
-and proves each level's last netlist equal to its RTL. A miss fails CI unless
-`signoff/pending` lists it.
+filled GDS, runs the sign-off's macro, grid, routing and slack checks on the
+slice and proves each level's last netlist equal to its RTL. A miss fails CI
+unless `signoff/pending` lists it. The cluster's layout checks took more than
+25 minutes and are left to `make signoff` for now.
 
 Other targets: `make synth|floorplan|pdn|place|cts|groute|route|eco|final BLOCK=rbf_slice|rbf_cluster`,
 `make views` (the slice's abstract and timing views), `make image BLOCK=...`,
