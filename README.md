@@ -14,7 +14,7 @@ with 80 SRAM macros.
 **Status: not signed off.** The slice partition has a whole sign-off run
 with SIGNOFF PASS (commit `461697f`). The cluster is routed at full size with
 no router violations and its GDS is written, but setup at SS is still short
-(-118.6 ps) and no whole sign-off run of the cluster has been made. The RTL is
+(-180.8 ps) and no whole sign-off run of the cluster has been made. The RTL is
 not frozen. [runs/](runs/README.rst) has the run table and a record of each
 run that decided something; the figures below name their run.
 
@@ -22,7 +22,7 @@ run that decided something; the figures below name their run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 740.7 ps (1.35 GHz) | slice: setup +20.2 ps, hold +9.8 ps at every corner and mode; cluster: setup -118.6 ps at SS, hold +1.1 ps at FF | slice: whole sign-off at `461697f`; cluster: sign-off slack check on the routed cluster (`runs/cluster-route.rst`) |
+| Core clock at SS, 0.63 V, 100 C | 740.7 ps (1.35 GHz) | slice: setup +20.2 ps, hold +9.8 ps at every corner and mode; cluster: setup -180.8 ps at SS (62 of 27,009 endpoints), hold met | slice: whole sign-off at `461697f`; cluster: sign-off slack check on the routed cluster of `c7eebc4` |
 | Line rate at L = 8 (`line_interval_x100 * lanes`) | at most 1600 | 1600 (200 x 8) | bench `test=rate`, in the slice's whole sign-off |
 | Line rate at L = 2 to 8 | 16/L cycles a line | 800, 533, 400, 319, 266, 228, 200 (x 100) | `tests/lane_rate.sh` (`runs/record-channel.rst`) |
 | Flush latency from command acceptance | at most 17 cycles | 16 | bench `test=latency` |
@@ -54,7 +54,7 @@ Closed:
 
 Open (listed in `signoff/pending` where the sign-off command judges them):
 
-- Cluster setup at SS (-118.6 ps): ingress registers drawn to the crossbar and fill inputs between setup at SS and hold at FF; the top's clock tree does not yet meet the 120 ps skew across the cluster.
+- Cluster setup at SS (-180.8 ps): ingress registers drawn to the crossbar and fill inputs between setup at SS and hold at FF; the top's clock tree does not yet meet the 120 ps skew across the cluster.
 - The cluster's whole sign-off run and its layout checks in CI, the flat timing and skew checks on the final cluster, and IR drop from the bumps.
 - Mutants of the cluster: 25 of 30 caught against 26 after the spine stages changed its draw.
 - Routed slice utilization 65.8% against 63% plus or minus two points.
