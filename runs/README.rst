@@ -97,5 +97,15 @@ Pictures
 --------
 
 ``rbf_slice.4_place.png`` and ``rbf_cluster.4_place.png`` are drawn from the
-placed DEFs of the run above by ``make image BLOCK=... IMAGE_WIDTH=600`` (400
-for the cluster), which runs ``flow/image.tcl``.
+placed DEFs of the 9035d74 run by ``make image BLOCK=... IMAGE_WIDTH=600``
+(400 for the cluster), which runs ``flow/image.tcl``.
+``rbf_slice.6_final.png`` is the routed and filled slice of the c7eebc4 run
+(``IMAGE_STAGE=6_final``); the filled cluster shows only fill at this size.
+
+Sign-off excerpts
+-----------------
+
+``signoff-rbf_slice.txt`` holds the verdict lines of the slice's whole
+sign-off run at 461697f (SIGNOFF PASS). ``signoff.csv`` is written by that
+command's ``--record`` option and holds the figures that later whole runs
+are compared with.
