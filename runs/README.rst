@@ -108,4 +108,6 @@ Sign-off excerpts
 ``signoff-rbf_slice.txt`` holds the verdict lines of the slice's whole
 sign-off run at 461697f (SIGNOFF PASS). ``signoff.csv`` is written by that
 command's ``--record`` option and holds the figures that later whole runs
-are compared with.
+are compared with. ``signoff-rbf_cluster-layout.txt`` holds the grid, macro
+and slack checks on the routed cluster of c7eebc4; they took over an hour,
+which is why CI leaves them out.
