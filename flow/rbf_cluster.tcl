@@ -199,6 +199,9 @@ set power_pins 0
 # Scan: four chains on clk (32 to 35) and one on reg_clk (36); the slices'
 # chains 0 to 31 run through their own ports
 set scan_chains {{clk 4 32} {reg_clk 1 36}}
+# Outside scan the top's chain outputs read 0, as the testbench expects of
+# every output that the RTL ties
+set scan_out_gate AND2x2_ASAP7_75t_R
 
 # Placement
 set place_density 0.50

@@ -157,7 +157,26 @@ proc connect_chain {members scan_in scan_out} {
     $si connect $net
     set net [[$inst findITerm QN] getNet]
   }
+  if {[info exists ::scan_out_gate]} {
+    set net [gate_scan_output $net $scan_out [lindex $members end]]
+  }
   drive_output_port $scan_out $net
+}
+
+# The scan output follows its chain only while the scan enable is high and
+# is 0 otherwise, as the RTL drives it
+proc gate_scan_output {net scan_out last} {
+  set block [ord::get_db_block]
+  set index [regsub -all {[^0-9]} $scan_out {}]
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_out_gate] "scan_out_gate_$index"]
+  set gated [odb::dbNet_create $block "scan_out_gated_$index"]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect [port_net test_scan_en]
+  [$gate findITerm Y] connect $gated
+  lassign [$last getLocation] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  return $gated
 }
 
 proc port_net {name} {
