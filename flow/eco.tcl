@@ -8,11 +8,16 @@ set ::clock_tree_built 1
 load_stage 6_route
 set_propagated_clock [all_clocks]
 
-# Repair on the global routes; the router then redoes only the nets of the
-# cells that the repair added, sized or moved, and keeps every other wire
-global_route -start_incremental
-estimate_parasitics -global_routing
+# Repair on the extracted wires of the routed block, which the route stage
+# wrote; the router then redoes only the nets of the cells that the repair
+# added, sized or moved, and keeps every other wire. Repaired on the global
+# routes instead, a top that met setup by 0.35 ps when routed came out of
+# the ECO at -261 ps.
+foreach corner $flow_corners {
+  read_spef -corner $corner $build/6_route.spef
+}
 reread_constraints
+global_route -start_incremental
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 # Global routes read lower slews than extraction does (a hold buffer's input
