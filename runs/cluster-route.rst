@@ -8,9 +8,10 @@ the last rows are from ``signoff run signoff/rbf_cluster.toml --only
 slack,electrical,clocks``, one corner a session on its own extraction.
 
 The top now reaches detailed routing with no router violations, in about
-seven minutes after synthesis. Setup at SS is still short by 119 ps on one
-ingress path and by up to 42 ps on fill paths, and hold at FF is met by
-1 ps.
+seven minutes after synthesis. Run L's sign-off timing is still short by
+119 ps at SS on one ingress path and by up to 42 ps on fill paths, with hold
+at FF met by 1 ps. Run M, with the ECO on extracted wires, ends at -75.5 ps
+by the flow's own extraction and has not been through the sign-off timing.
 
 Causes and fixes
 ----------------
@@ -56,6 +57,17 @@ the global routes before repair (``repair_clock_tree``, see
 ``tools/README.rst``). On the same database the timer's skew fell from 218 to
 179 ps and the total negative slack before repair from -68,954 to -6,251 ps.
 
+*ECO on estimates.* The ECO repaired the routed block on global-route
+estimates. In run M the top met setup by 0.35 ps and missed hold by 1.0 ps
+when routed, and came out of the ECO at -261.5 ps. The ECO now reads the
+route stage's own extraction, and the same block comes out at -75.5 ps
+(TNS -425 ps) with hold +6.4 ps.
+
+*Scan outputs.* The whole sign-off's gate-level simulation failed every
+bench run at cycle 9, since the top's five chains end on a flop's QN and the
+testbench expects the outputs that the RTL ties low to read 0 outside scan.
+An AND2 with ``test_scan_en`` now stands in front of each of them.
+
 *Slice pins.* The default abstract grows the slice's shapes until they merge,
 and over the east pin column it covered the wires that leave the pins inside
 the slice. The router then left 65 spacing faults and 4 shorts at the same few
@@ -79,6 +91,10 @@ L      abstract drawn at the edge                       groute    -71.8     -70,
 L                                                       route     -69.1     -43,225   +0.63        0
 L                                                       eco       -111.2    -5,661    +0.60        0
 L      sign-off SS / FF (func)                          final     -118.6    n/a       +1.1 (FF)    n/a
+M      scan outputs gated                               groute    -4.8      -527      -9.65        n/a
+M                                                       route     +0.35     0         -1.04        0
+M      ECO on global-route estimates                    eco       -261.5    -27,312   +1.74        0
+M      ECO on the route stage's extraction              eco       -75.5     -425      +6.43        0
 =====  ===============================================  ========  ========  ========  ===========  ====
 
 The flow placed 16,871 hold cells by run G's global route and 32,209 by
@@ -97,6 +113,7 @@ stages to the crossbar, up to 400 um from their slices; fencing them beside
 the slices crowded the spine and stretched the scan links, which the chain
 order (by each gate's mean x) sends across the die. The worst path of run L
 is such a stage: 13 buffers of wire from slice 0, into a register that the
-ECO left alone on a leaf, 150 ps ahead of its stage. The fill inputs have no
+ECO left alone on a leaf, 150 ps ahead of its stage. In run M the ECO's hold
+repair left small buffers on the same kind of wire from slice 6 (-75.5 ps). The fill inputs have no
 room left between setup at SS and hold at FF. Their registers' clock, routed
 through the channels, runs early at SS and late at FF against the mean.

@@ -11,18 +11,24 @@ with 80 SRAM macros.
 
 ![Placed cluster, slices on the west, spine on the east](runs/rbf_cluster.4_place.png)
 
-**Status: not signed off.** Both levels are synthesized and placed at full
-size with timing met at placement; the slice goes on through its clock tree
-and a first detailed route, which is not yet clean. No whole sign-off run has
-been made. The figures below come from one `make ci` run at commit `9035d74`
-and the bench runs of the same commit; [runs/](runs/README.rst) has the run
-table and a record of each run that decided something.
+**Status: not signed off.** Both levels are synthesized, placed and routed
+at full size. The cluster routes with no router violations and is filled and
+streamed to GDS with the slice's layout. Its setup is not met: the sign-off
+timing of one routed top read -118.6 ps at SS (one ingress path; fill inputs
+up to -41.8 ps) with hold at FF met by 1 ps, and the latest top ends its ECO
+at -75.5 ps by the flow's own extraction. A whole sign-off run passed its
+function, equivalence and coverage checks and was stopped in its DRC, which
+did not end in time; the gate-level simulation it failed passes since the
+top's scan outputs are gated. The figures below come from one `make ci` run
+at commit `9035d74` and the bench runs of the same commit, unless a row names
+another run; [runs/](runs/README.rst) has the run table and a record of each
+run that decided something.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 740.7 ps (1.35 GHz) | slice placed WNS +31.3 ps, cluster placed +29.4 ps; slice global route -64.3 ps | `make ci` |
+| Core clock at SS, 0.63 V, 100 C | 740.7 ps (1.35 GHz) | slice placed WNS +31.3 ps, cluster placed +29.4 ps; slice global route -64.3 ps; cluster routed -118.6 ps (sign-off, SS) | `make ci`; cluster: [runs/cluster-route.rst](runs/cluster-route.rst) |
 | Line rate at L = 8 (`line_interval_x100 * lanes`) | at most 1600 | 1600 (200 x 8) | bench `test=rate` |
 | Line rate at L = 2 to 8 | 16/L cycles a line | met at every L | `tests/lane_rate.sh` at commit `f61314b` (same RTL) |
 | Flush latency from command acceptance | at most 17 cycles | 16 | bench `test=latency` |
@@ -47,11 +53,12 @@ Closed:
 - Reference model, RTL of every unit at full size, and the cluster testbench: all twelve runs pass, and `signoff run --only lock,design,bench` passes on both levels.
 - Constraints of both levels in both modes; `signoff run --early` passes on both placed levels.
 - Synthesis and placement of both levels at full size, within the timing target; the project's floorplan check passes on both and fails on bad inputs.
+- Detailed routing of both levels with no router violations, and the cluster's GDS with the slice's layout.
 
 Open:
 
-- The slice's detailed route leaves 85 violations in its depth pin channels, and setup at its global route is -64 ps.
-- The top's clock tree and routing, and the GDS of both levels.
+- Setup of the routed top at SS (-118.6 ps by the sign-off on one ingress path, up to -41.8 ps on fill inputs; -75.5 ps after the latest ECO), its 10,000 to 32,000 hold cells, and the spread of its timing from one synthesis to the next.
+- The top's DRC by the sign-off deck, which did not finish in a whole run, and the mutant score of the bench (80%, 85% needed).
 - Whole sign-off runs, scan shift simulation, equivalence, mutants and coverage in CI, and the project's own scripts for flat timing, skew, SLVT share and IR drop.
 
 ## Using the repository
