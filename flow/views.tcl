@@ -22,13 +22,16 @@ if {[string match 6_* $::env(VIEW_STAGE)]} {
   estimate_parasitics -placement
 }
 
-# Within 1 um of the edge the abstract keeps the block's shapes as drawn,
-# grown by one unit only. With the default growth they merged over the ends
-# of the wires that leave the east pins inside the block, and the top's
-# router broke the spacing to them at 6 to 8 pins of every slice. Blocked up
-# to the edge on every layer, the north test pins could only be reached by a
-# via into the block's M6.
+# The abstract keeps the block's shapes as drawn, grown by one unit only.
+# With the default growth they merged over the ends of the wires that leave
+# the east pins inside the block, and the top's router broke the spacing to
+# them at 6 to 8 pins of every slice. Blocked up to the edge on every layer,
+# the north test pins could only be reached by a via into the block's M6.
+# A hook may add options, such as closing the block's inside.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_factor 1 -edge_detail 1.0 $build/views/$block.lef
+  set ::abstract_options {}
+  run_hook before_abstract
+  write_abstract_lef -bloat_factor 1 {*}$::abstract_options $build/views/$block.lef
 }
+
 write_timing_model -library_name ${block}_$corner $build/views/$block.$corner.lib

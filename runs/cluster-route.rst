@@ -53,7 +53,7 @@ with and without the grant, which only chooses.
 *Clock tree on the routes.* The tree is balanced on placement estimates. On
 the global routes the fill stages came out 39 to 58 ps early and the ingress
 stages of slices 3 to 7 up to 59 ps late (SS). The tree is now evened out on
-the global routes before repair (``repair_clock_tree``, see
+the global routes before repair, by a hook of the layout tool (see
 ``tools/README.rst``). On the same database the timer's skew fell from 218 to
 179 ps and the total negative slack before repair from -68,954 to -6,251 ps.
 
