@@ -11,7 +11,9 @@ The top now reaches detailed routing with no router violations, in about
 seven minutes after synthesis. Run L's sign-off timing is still short by
 119 ps at SS on one ingress path and by up to 42 ps on fill paths, with hold
 at FF met by 1 ps. Run M, with the ECO on extracted wires, ends at -75.5 ps
-by the flow's own extraction and has not been through the sign-off timing.
+by the flow's own extraction; the sign-off's functional timing reads
+-54.8 ps at SS on the same ingress path (hold +1.3 ps at FF), and its scan
+and clock checks were not reached.
 
 Causes and fixes
 ----------------
