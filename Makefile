@@ -79,7 +79,7 @@ define stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stage inputs changed: $(1)"; fi
 endef
 
-.PHONY: FORCE synth floorplan pdn place cts groute route eco final gds power-sources views image floorplan-check floorplan-check-negative pnr-script \
+.PHONY: FORCE synth floorplan pdn place cts groute route eco final gds power-sources views image floorplan-check floorplan-check-negative routed-gate routed-gate-negative pnr-script \
   scan-shift scan-shift-negative
 
 # Synthesis
@@ -221,6 +221,23 @@ floorplan-check-negative: $(BUILD)/4_place.odb
 	done
 	@echo "floorplan check failed on both bad inputs, as it must"
 
+# The routed block's own reports: no router violation and no negative slack
+# that signoff/pending does not list
+routed-gate: $(BUILD)/6_final.gds
+	python3 tests/routed_gate.py $(BLOCK) $(BUILD)/reports
+
+# The gate must fail on a copy of the final report with a setup miss and on a
+# router report with one violation, against an empty pending list
+routed-gate-negative: $(BUILD)/6_final.gds
+	@mkdir -p $(BUILD)/negative_gate
+	sed -E 's/^worst slack max .*/worst slack max -12.50/' $(BUILD)/reports/6_final.rpt > $(BUILD)/negative_gate/6_final.rpt
+	printf 'violation type: Short\n\tbbox = (1.0, 1.0) - (1.1, 1.1) on Layer M2\n' > $(BUILD)/negative_gate/6_eco_drc.rpt
+	: > $(BUILD)/negative_gate/pending
+	@if python3 tests/routed_gate.py $(BLOCK) $(BUILD)/negative_gate --pending $(BUILD)/negative_gate/pending; then \
+	  echo "routed gate passed a bad report"; exit 1; \
+	fi
+	@echo "routed gate failed on the bad reports, as it must"
+
 # Our own checks of the targets that the sign-off leaves out, on one stage of
 # each level: make checks [CHECKS_STAGE=6_route] [SLICE_CHECKS_STAGE=...]
 CHECKS_STAGE ?= 6_final
@@ -289,8 +306,10 @@ checks-negative: $(CHECKS_OUT)/flat.slow.txt
 	  --slice-def $(SLICE_DEF) --cluster-def $(CLUSTER_DEF) \
 	  --slice-lef $(SLICE_CHECK_LEFS) --cluster-lef $(CLUSTER_CHECK_LEFS)
 
-# Whole sign-off: the slice, the cluster, then our own checks
+# Whole sign-off: both levels built to GDS (the top's build takes the slice's
+# database and views first), the slice, the cluster, then our own checks
 signoff:
+	$(MAKE) BLOCK=rbf_cluster gds
 	status=0; \
 	signoff run signoff/rbf_slice.toml || status=1; \
 	signoff run signoff/rbf_cluster.toml || status=1; \

@@ -3,8 +3,9 @@
 # level, our own floorplan checks, the sign-off's macro, grid, routing and
 # slack checks on the routed slice, and the equivalence of each level's last
 # netlist with the RTL. A miss fails CI unless signoff/pending lists it. The
-# cluster is routed, filled and proved, but its layout checks took more than
-# 25 minutes and run in make signoff for now.
+# cluster is routed, filled and proved, and held to its own router and slack
+# reports; the sign-off's layout checks of the cluster took more than an
+# hour and run in make signoff.
 
 CI_OUT := build/ci
 
@@ -27,6 +28,8 @@ ci-slice:
 	$(MAKE) BLOCK=rbf_slice floorplan-check
 	$(MAKE) BLOCK=rbf_slice floorplan-check-negative
 	$(MAKE) BLOCK=rbf_slice final
+	$(MAKE) BLOCK=rbf_slice routed-gate
+	$(MAKE) BLOCK=rbf_slice routed-gate-negative
 	signoff run signoff/rbf_slice.toml --only $(LAYOUT_CHECKS) --out $(CI_OUT)/rbf_slice.layout
 	$(MAKE) BLOCK=rbf_slice equivalence
 
@@ -36,4 +39,5 @@ ci-cluster: ci-slice
 	signoff run signoff/rbf_cluster.toml --early build/rbf_cluster/4_place.def --out $(CI_OUT)/rbf_cluster.early
 	$(MAKE) BLOCK=rbf_cluster floorplan-check
 	$(MAKE) BLOCK=rbf_cluster final
+	$(MAKE) BLOCK=rbf_cluster routed-gate
 	$(MAKE) BLOCK=rbf_cluster equivalence
