@@ -18,11 +18,15 @@ foreach corner $flow_corners {
 }
 reread_constraints
 global_route -start_incremental
+
+# Slew and load first, then setup and hold on what that leaves. Run last, the
+# design repair strung six BUFx2 along the top's 400 um read-data wire from
+# slice 2 and took its setup slack from -26.9 to -104.3 ps. Global routes read
+# lower slews than extraction does (a hold buffer's input at 357 ps against a
+# limit of 320), so a margin is kept on them.
+repair_design -slew_margin $eco_slew_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
-# Global routes read lower slews than extraction does (a hold buffer's input
-# at 357 ps against a limit of 320), so a margin is kept on them
-repair_design -slew_margin $eco_slew_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/6_eco_congestion.rpt
 detailed_route -output_drc $build/reports/6_eco_drc.rpt -verbose 0

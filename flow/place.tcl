@@ -24,7 +24,11 @@ insert_buffer -net test_mode -buffer_cell $port_buffer -buffer_name test_mode_po
 # Timing repair takes a port buffer out again where its path is short of time
 # (ctx_start lost its own after the clock tree), so every port net but the
 # clock's stays as it is from here on
-set_dont_touch [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
+set held_ports [concat [all_inputs -no_clocks] [all_outputs]]
+if {[info exists free_ports]} {
+  set held_ports [delete_from_list $held_ports [get_ports $free_ports]]
+}
+set_dont_touch [get_nets -of_objects $held_ports]
 
 estimate_parasitics -placement
 repair_design

@@ -66,9 +66,12 @@ proc place_block_macros {} {
 # the spine beside the slice, in a region of their own. Without it the
 # placer pulls a register with one wire to the slice and several to the
 # crossbar or the bus next to these, and the slice's input budget cannot
-# cover the way back. The region is a fence to other cells, clock and hold
-# buffers too, so it stays narrow and leaves out the registers that take
-# the slice's outputs, whose fan-out runs deep into the spine.
+# cover the way back. The ingress registers of the beat join them: each has
+# one wire from the slice and one to its transport register, so the placer
+# was free to slide it along that line, and it drew those of slices 1, 6
+# and 7 up to 400 um towards the crossbar, past what the slice's output
+# budget leaves for the wire. Registers that take a slice's outputs and fan
+# out into the spine (valid, requests, channel heads) stay outside the band.
 set side_band 10.0
 
 # Registers whose data output drives the net, also through inverters and
@@ -87,6 +90,31 @@ proc driving_registers {net {depth 2}} {
       set input [[$inst findITerm A] getNet]
       if {$input ne "NULL"} {
         lappend found {*}[driving_registers $input [expr {$depth - 1}]]
+      }
+    }
+  }
+  return $found
+}
+
+# Registers whose data input the net drives, also through inverters and
+# buffers, and whose own output has a single load
+proc single_load_registers {net {depth 2}} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(SDFH|DFF)} $master] && [[$iterm getMTerm] getName] eq "D"} {
+      set output [[$inst findITerm QN] getNet]
+      if {$output ne "NULL" && [llength [lsearch -all -inline -not [lmap load [$output getITerms] {$load isInputSignal}] 0]] == 1} {
+        lappend found $inst
+      }
+    } elseif {$depth > 0 && [regexp {^(INV|BUF)} $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend found {*}[single_load_registers $output [expr {$depth - 1}]]
       }
     }
   }
@@ -115,6 +143,17 @@ proc block_regions {} {
         lappend registers {*}[driving_registers $net]
       }
     }
+    set inputs [llength [lsort -unique $registers]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isOutputSignal] || [[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+        continue
+      }
+      lassign [$iterm getAvgXY] - pin_x
+      if {$pin_x > $middle} {
+        lappend registers {*}[single_load_registers $net]
+      }
+    }
     set registers [lsort -unique $registers]
 
     set east [expr {$x + $slice_width + $::macro_halo}]
@@ -125,7 +164,7 @@ proc block_regions {} {
     foreach register $registers {
       $group addInst $register
     }
-    puts "regions: [llength $registers] registers beside $name"
+    puts "regions: [llength $registers] registers beside $name, $inputs of them driving it"
   }
 }
 
@@ -199,6 +238,9 @@ set power_pins 0
 # Scan: four chains on clk (32 to 35) and one on reg_clk (36); the slices'
 # chains 0 to 31 run through their own ports
 set scan_chains {{clk 4 32} {reg_clk 1 36}}
+# Gates in chain order by nearness, since the ingress gates share one band
+set scan_nearest_gate 1
+
 # Placement
 set place_density 0.50
 
@@ -250,6 +292,11 @@ proc write_power_sources {file} {
 
 # Ports
 set port_buffer BUFx4_ASAP7_75t_R
+# The register port's inputs reach their clk registers under a crossing bound
+# that counts reg_clk's latency, so their wires first show their real budget
+# after the clock tree. Held from placement on, csr_addr[9] kept a 430 um
+# unbuffered net (71 fF, 510 ps) that the tree stage's repair could not touch.
+set free_ports {csr_*}
 
 # Clock tree: one tree for the top's registers and the eight slice clock
 # pins, which it balances against each slice's insertion delay from its view.

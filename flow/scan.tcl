@@ -79,14 +79,24 @@ proc clock_driver {inst} {
   return ""
 }
 
-# Flops behind one clock gate stay together, west to east by the gates'
-# mean x, and in serpentine order within each gate. A link between two gated
-# branches sees their whole difference in insertion delay as hold skew.
+# Flops behind one clock gate stay together, and in serpentine order within
+# each gate. A link between two gated branches sees their whole difference
+# in insertion delay as hold skew. The gates follow each other west to east
+# by their mean x or, where a block sets scan_nearest_gate, each next gate
+# is the one that starts or ends nearest to the end of the chain so far, and
+# is taken in that direction. In the top, the eight slices' ingress gates
+# share one band of the spine, and by mean x a link crossed the whole die;
+# the placement after stitching then drew the registers at its ends together.
 proc gate_order {insts band} {
   set groups {}
   foreach inst $insts {
     dict lappend groups [clock_driver $inst] $inst
   }
+  puts "scan: [dict size $groups] clock branches"
+  if {[info exists ::scan_nearest_gate]} {
+    return [nearest_gate_order [dict values $groups] $band]
+  }
+
   set keyed {}
   dict for {driver members} $groups {
     set sum 0
@@ -99,7 +109,40 @@ proc gate_order {insts band} {
   foreach group [lsort -integer -index 0 $keyed] {
     lappend ordered {*}[serpentine [lindex $group 1] $band]
   }
-  puts "scan: [dict size $groups] clock branches"
+  return $ordered
+}
+
+proc manhattan {inst x y} {
+  lassign [$inst getLocation] inst_x inst_y
+  expr {abs($inst_x - $x) + abs($inst_y - $y)}
+}
+
+proc nearest_gate_order {groups band} {
+  set remaining [lmap members $groups {serpentine $members $band}]
+  set ordered {}
+  set x 0
+  set y 0
+  while {[llength $remaining]} {
+    set best_index -1
+    foreach members $remaining index [lsearch -all $remaining *] {
+      foreach reverse {0 1} {
+        set first [expr {$reverse ? [lindex $members end] : [lindex $members 0]}]
+        set distance [manhattan $first $x $y]
+        if {$best_index < 0 || $distance < $best_distance} {
+          set best_index $index
+          set best_reverse $reverse
+          set best_distance $distance
+        }
+      }
+    }
+    set members [lindex $remaining $best_index]
+    if {$best_reverse} {
+      set members [lreverse $members]
+    }
+    lappend ordered {*}$members
+    set remaining [lreplace $remaining $best_index $best_index]
+    lassign [[lindex $members end] getLocation] x y
+  }
   return $ordered
 }
 
