@@ -1,4 +1,5 @@
-# Continuous integration: the function checks of both levels with mutants,
+# Continuous integration: the function checks of both levels with mutants
+# and coverage (from the RTL freeze on),
 # then the flow at full size, the early constraint check on each placed
 # level, our own floorplan checks, the sign-off's macro, grid, routing and
 # slack checks on the routed slice, and the equivalence of each level's last
@@ -19,8 +20,8 @@ LAYOUT_CHECKS := macros,grid,routing,slack
 ci: ci-function ci-slice ci-cluster
 
 ci-function:
-	signoff run signoff/rbf_slice.toml --only lock,design,bench,mutants --out $(CI_OUT)/rbf_slice.function
-	signoff run signoff/rbf_cluster.toml --only lock,design,bench,mutants --out $(CI_OUT)/rbf_cluster.function
+	signoff run signoff/rbf_slice.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/rbf_slice.function
+	signoff run signoff/rbf_cluster.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/rbf_cluster.function
 
 ci-slice:
 	$(MAKE) BLOCK=rbf_slice place

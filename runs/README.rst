@@ -52,7 +52,19 @@ c7eebc4  cluster  cts        -166.4  -7,715    +6.7   n/a       n/a  8,879 (68.8
 c7eebc4  cluster  groute     -34.9   -12,145   +3.9   n/a       n/a  10,091 (69.1%)
 c7eebc4  cluster  route      -40.3   -4,604    +9.7   n/a       0    10,091 (69.1%)
 c7eebc4  cluster  eco        -181.3  -3,012    +9.7   n/a       0    10,205 (69.2%)
+578c2f2  cluster  synth      n/a     n/a       n/a    n/a       n/a  30,282 cells
+578c2f2  cluster  place      -16.6   -102      +22.8  n/a       n/a  8,390 (68.7%)
+578c2f2  cluster  cts        -52.9   -1,130    +6.5   n/a       n/a  9,300 (68.9%)
+578c2f2  cluster  groute     -32.4   -8,333    +0.9   70        n/a  10,437 (69.2%)
+578c2f2  cluster  route      -26.9   -8,625    +8.0   n/a       0    10,437 (69.2%)
+578c2f2  cluster  eco        -11.6   -49       +9.7   n/a       0    10,575 (69.3%)
 =======  =======  =========  ======  ========  =====  ========  ===  ===============
+
+The rows of commit 578c2f2 come from one ``make BLOCK=rbf_cluster final``
+run. Its slice is the one that passed the whole sign-off at ed9fe43
+(``signoff-rbf_slice.txt``): the slice's filled DEF came out byte for byte
+the same from this flow, with setup +23.8 ps and hold +10.2 ps by the flow's
+own extraction, so its rows are not repeated.
 
 The rows of commit c7eebc4 come from one ``make BLOCK=rbf_cluster final``
 run, which built the slice first; at the cluster's ECO the worst path is an
@@ -96,9 +108,11 @@ Record                      Decision
 Pictures
 --------
 
-``rbf_slice.4_place.png`` and ``rbf_cluster.4_place.png`` are drawn from the
-placed DEFs of the 9035d74 run by ``make image BLOCK=... IMAGE_WIDTH=600``
-(400 for the cluster), which runs ``flow/image.tcl``.
+``rbf_slice.4_place.png`` is drawn from the placed DEF of the 9035d74 run by
+``make image BLOCK=rbf_slice IMAGE_WIDTH=600``, which runs ``flow/image.tcl``.
+``rbf_cluster.4_place.png`` is the placed cluster of the 578c2f2 run
+(``IMAGE_WIDTH=400``): the band of ingress and input registers beside each
+slice, and the crossbar at mid-height.
 ``rbf_slice.6_final.png`` is the routed and filled slice of the c7eebc4 run
 (``IMAGE_STAGE=6_final``); the filled cluster shows only fill at this size.
 

@@ -78,6 +78,45 @@ north test pin instead (121 faults), where the router drops a via into the
 slice's M6; an M6 blockage over those pins did not stop it. The abstract now
 keeps the shapes as drawn within 1 um of the edge, which routes with none.
 
+*Ingress registers beside their slices.* Each ingress data register has one
+wire from its slice and one to its transport register, so the placer could
+slide it anywhere on that line, and it drew those of slices 1, 6 and 7 up to
+400 um toward the crossbar. The 321 single-load registers that take each
+slice's outputs now join the registers that drive its inputs in the 10 um
+band beside the slice. In the same band the chain order by each gate's mean
+x joined the eight ingress gates in any order, and one link ran from slice 7
+to slice 0 (-103.8 ps on ``ingress_q[166]/SI`` after the tree). The top now
+takes each next gate by nearness to the chain's end, and the slice keeps the
+order by mean x, so its database is unchanged.
+
+*Register port inputs.* The port's address, data and write bit reach their
+``clk`` registers under a one-period crossing bound that counts ``reg_clk``'s
+mean latency (476 ps), which the placer, with ideal clocks, does not see.
+With every port net held from placement on, ``csr_addr[9]`` kept a 433 um
+unbuffered net:
+
+.. code-block:: text
+
+   csr_addr[9] (in)            71.4 fF  slew 124.5
+   rebuffer14450/Y  BUFx3      510.9 ps
+   u_csr_port.addr_q[9]/D      slack -310.1 ps (after the tree)
+
+The ``csr_*`` nets are now left to the repairs (+70 ps at the end). Moving
+these registers to a region at the north end instead took the bus forward
+registers to -146 ps, since those sit beside each slice.
+
+*ECO order.* With the design repair last, the ECO strung six BUFx2 along the
+400 um read-data wire from slice 2 to ``rdata_side[83]`` and took the top
+from -26.9 ps after routing to -104.3 ps. The ECO now repairs slew and load
+first, then setup, then hold. The slice came out of it byte for byte as
+before.
+
+*Not kept.* Regions for the fill stages in the west strip and for the core
+reset synchronizer at mid-height, with a 60 ps skew target, met at placement
+(+26 ps) but spread the fill registers' clock over 130 ps at SS (707 to
+836 ps, against 791 to 825 in run M), and the hold repair then cost the fill
+inputs up to -143 ps at global route. The run was stopped there.
+
 Runs
 ----
 
@@ -97,6 +136,13 @@ M      scan outputs gated                               groute    -4.8      -527
 M                                                       route     +0.35     0         -1.04        0
 M      ECO on global-route estimates                    eco       -261.5    -27,312   +1.74        0
 M      ECO on the route stage's extraction              eco       -75.5     -425      +6.43        0
+N      ingress band, nearest chain, fill and reset      cts       -37.0     -12,919   -12.97       n/a
+       regions, skew target 60, ``csr_*`` free
+N                                                       groute    -142.8    -111,956  +1.74        n/a
+P      ingress band, nearest chain, ``csr_*`` free      groute    -32.4     -8,333    +0.86        n/a
+P                                                       route     -26.9     -8,625    +8.02        0
+P                                                       eco       -104.3    -654      +9.68        0
+Q      P with the ECO's slew repair first (578c2f2)     eco       -11.6     -49       +9.65        0
 =====  ===============================================  ========  ========  ========  ===========  ====
 
 The flow placed 16,871 hold cells by run G's global route and 32,209 by
