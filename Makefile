@@ -226,17 +226,22 @@ floorplan-check-negative: $(BUILD)/4_place.odb
 routed-gate: $(BUILD)/6_final.gds
 	python3 tests/routed_gate.py $(BLOCK) $(BUILD)/reports
 
-# The gate must fail on a copy of the final report with a setup miss and on a
-# router report with one violation, against an empty pending list
+# The gate must fail on a copy of the final report with a setup miss and a
+# pin over its slew limit, and on a router report with one violation, each
+# against an empty pending list
 routed-gate-negative: $(BUILD)/6_final.gds
 	@mkdir -p $(BUILD)/negative_gate
-	sed -E 's/^worst slack max .*/worst slack max -12.50/' $(BUILD)/reports/6_final.rpt > $(BUILD)/negative_gate/6_final.rpt
+	sed -E 's/^worst slack max .*/worst slack max -12.50/; /^max (slew|capacitance|fanout)$$/,$$d' $(BUILD)/reports/6_final.rpt > $(BUILD)/negative_gate/6_final.rpt
+	printf 'max slew\n\nPin  Limit  Slew  Slack\nplanted/A  320.00  400.00  -80.00 (VIOLATED)\n' >> $(BUILD)/negative_gate/6_final.rpt
 	printf 'violation type: Short\n\tbbox = (1.0, 1.0) - (1.1, 1.1) on Layer M2\n' > $(BUILD)/negative_gate/6_eco_drc.rpt
 	: > $(BUILD)/negative_gate/pending
-	@if python3 tests/routed_gate.py $(BLOCK) $(BUILD)/negative_gate --pending $(BUILD)/negative_gate/pending; then \
-	  echo "routed gate passed a bad report"; exit 1; \
+	@if python3 tests/routed_gate.py $(BLOCK) $(BUILD)/negative_gate --pending $(BUILD)/negative_gate/pending \
+	    > $(BUILD)/negative_gate/gate.log; then \
+	  cat $(BUILD)/negative_gate/gate.log; echo "routed gate passed the bad reports"; exit 1; \
 	fi
-	@echo "routed gate failed on the bad reports, as it must"
+	@cat $(BUILD)/negative_gate/gate.log
+	@test "$$(grep -c '^FAIL' $(BUILD)/negative_gate/gate.log)" -eq 3 || { echo "routed gate missed a planted fault"; exit 1; }
+	@echo "routed gate failed on all three planted faults, as it must"
 
 # Our own checks of the targets that the sign-off leaves out, on one stage of
 # each level: make checks [CHECKS_STAGE=6_route] [SLICE_CHECKS_STAGE=...]

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Holds a routed block's own reports to zero router violations and met slack,
-unless signoff/pending lists the miss."""
+"""Holds a routed block's own reports to zero router violations, no pin over
+its slew, load or fanout limit and met slack, unless signoff/pending lists
+the miss."""
 
 import argparse
 import re
@@ -48,6 +49,14 @@ def main():
     listed = f"{args.block}:routing" in keys
     verdict = "PASS" if violations == 0 else ("LISTED" if listed else "FAIL")
     print(f"{verdict} {args.block}: {violations} router violations in {drc.name}")
+    failed |= verdict == "FAIL"
+
+    text = (reports / f"{args.stage}.rpt").read_text()
+    limits = re.search(r"^max (slew|capacitance|fanout)$", text, re.M)
+    over = len(re.findall(r"\(VIOLATED\)$", text[limits.start():], re.M)) if limits else 0
+    listed = f"{args.block}:electrical" in keys
+    verdict = "PASS" if over == 0 else ("LISTED" if listed else "FAIL")
+    print(f"{verdict} {args.block}: {over} pins over their slew, load or fanout limit at {args.stage}")
     failed |= verdict == "FAIL"
 
     found = slacks(reports / f"{args.stage}.rpt")
