@@ -296,7 +296,9 @@ set port_buffer BUFx4_ASAP7_75t_R
 # that counts reg_clk's latency, so their wires first show their real budget
 # after the clock tree. Held from placement on, csr_addr[9] kept a 430 um
 # unbuffered net (71 fF, 510 ps) that the tree stage's repair could not touch.
-set free_ports {csr_*}
+# The slices' scan inputs cross the top from its north edge with no timing
+# to speak of, and held, two of them kept 360 um nets over the slew limit.
+set free_ports {csr_* test_scan_in*}
 
 # Clock tree: one tree for the top's registers and the eight slice clock
 # pins, which it balances against each slice's insertion delay from its view.
