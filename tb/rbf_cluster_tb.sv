@@ -995,6 +995,18 @@ module rbf_cluster_tb;
     end
   endtask
 
+  // The clocks' ratio is 6.75, so gaps of 0 to 3 reg_clk cycles between the reads move them across
+  // both phases of clk.
+  task automatic check_tag_held(int slice, logic cache, logic [7:0] index);
+    check_tag(slice, cache, index);
+    for (int gap = 0; gap < 4; gap++) begin
+      repeat (gap) @(negedge reg_clk);
+      csr_expect(slice_register(slice, REG_TAG_DATA),
+                 {1'b1, 14'd0, model_valid[slice][cache][index], model_tag[slice][cache][index]}, '1,
+                 $sformatf("TAG_DATA of slice %0d held", slice));
+    end
+  endtask
+
   task automatic bist_poll(int slice, int limit_cycles, output logic [31:0] value, output int last_busy_cycle);
     int start;
     int read_start;
@@ -2483,6 +2495,14 @@ module rbf_cluster_tb;
     hold_credits(4'h0);
     wait_flush();
     check_flush_registers();
+
+    // TAG_DATA keeps its word until the next TAG_READ, whenever it is read
+    for (int s = 0; s < SLICES; s++) begin
+      push_line(s, s[0], bank_index(s + 3, 9), tag_of(s, 4020 + 5 * s), make_line(random_format()));
+    end
+    wait_fills();
+    for (int s = 0; s < SLICES; s++) check_tag_held(s, s[0], bank_index(s + 3, 9));
+    flush(8'h5B);
   endtask
 
   // random traffic, random credit delays and commands at random times
