@@ -1648,6 +1648,40 @@ module rbf_cluster_tb;
     check_all_clean();
   endtask
 
+  // case 7: every bank holds eight color lines and three depth lines, so depth row 2 is read last. After
+  // the command each slice refills depth row 2 of every bank, in slot order and with a new tag. Each
+  // refill waits at the head of the fill queue from about the start of its bank until that line's read.
+  task automatic order_late();
+    int accept_at;
+    for (int s = 0; s < SLICES; s++) begin
+      for (int b = 0; b < 16; b++) begin
+        for (int row = 0; row < 8; row++) push_line(s, 1'b0, bank_index(b, row), tag_of(s, 118), make_line(random_format()));
+        for (int row = 0; row < 3; row++) push_line(s, 1'b1, bank_index(b, row), tag_of(s, 118), make_line(random_format()));
+      end
+    end
+    wait_fills();
+    start_accept_log();
+    accept_at = cycle + 8;
+    request_command(8'h3A, accept_at - 1);
+    for (int s = 0; s < SLICES; s++) begin
+      for (int t = 0; t < 16; t++) begin
+        push_line(s, 1'b1, bank_index(slot_bank(s, t), 2), tag_of(s, 119), make_line(random_format()), accept_at);
+      end
+    end
+    wait_flush(4000);
+    expect_command_at(accept_at);
+    for (int s = 0; s < SLICES; s++) begin
+      expect_accept(s, 1'b1, bank_index(slot_bank(s, 0), 2), tag_of(s, 119), 1'b0, accept_at + 1);
+      expect_lines(s, 176, "late, flush 1");
+    end
+    accept_logging = 1'b0;
+    wait_fills();
+    for (int s = 0; s < SLICES; s++) check_line_status(s, 4'h1);
+    flush(8'h3B, 2000);
+    for (int s = 0; s < SLICES; s++) expect_lines(s, 16, "late, flush 2");
+    check_all_clean();
+  endtask
+
   // a command between the two halves of a line, in every slice
   task automatic run_split();
     logic [7:0] index [SLICES];
@@ -1723,6 +1757,7 @@ module rbf_cluster_tb;
     order_edge();
     order_chain();
     order_held();
+    order_late();
     check_flush_registers();
   endtask
 
