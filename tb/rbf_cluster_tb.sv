@@ -2165,6 +2165,38 @@ module rbf_cluster_tb;
     note($sformatf("eight lines in slot 12: ctx_done after %0d cycles", taken));
     if (taken > reference + 32) fail($sformatf("a flush with work in slot 12 only took %0d cycles", taken));
 
+    // A lone line of bank b leaves in the same time from every slice that reads b after slot 0,
+    // because slots without work are skipped and grants take the same time for every slice. The slot
+    // move costs at most 12 cycles over a read in slot 0: the top ignores the reports for 8 cycles
+    // after the start, and the new bank passes 4 registers (slot, its own stage, beside the slice,
+    // slice input) before the walker can take it.
+    for (int b = 0; b < 16; b++) begin
+      int slot_zero;
+      int later;
+      slot_zero = -1;
+      later = -1;
+      for (int s = 0; s < SLICES; s++) begin
+        int slot;
+        slot = (b - slot_bank(s, 0) + 16) % 16;
+        push_line(s, 1'(s / 4), bank_index(b, 2 * (s % 4) + 1), tag_of(s, 125), make_line(FORMAT_DELTA4));
+        wait_fills();
+        flush(8'(8'hB0 + b), 200);
+        taken = last_done_cycle - last_cmd_cycle;
+        if (slot == 0) begin
+          slot_zero = taken;
+        end else if (later < 0) begin
+          later = taken;
+        end else if (taken != later) begin
+          fail($sformatf("a lone line of bank %0d in slot %0d of slice %0d: ctx_done after %0d cycles, %0d in an earlier slice",
+                         b, slot, s, taken, later));
+        end
+      end
+      note($sformatf("a lone line of bank %0d: ctx_done after %0d cycles in slot 0, %0d in later slots", b, slot_zero, later));
+      if (slot_zero >= 0 && later > slot_zero + 12) begin
+        fail($sformatf("a lone line of bank %0d took %0d cycles after a slot move, %0d in slot 0", b, later, slot_zero));
+      end
+    end
+
     // a lone line in each slice, at each place of its bank in turn, is its bank's last and closes its group
     for (int k = 0; k < 32; k++) begin
       for (int s = 0; s < SLICES; s++) begin
