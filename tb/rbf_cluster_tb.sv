@@ -1857,6 +1857,19 @@ module rbf_cluster_tb;
                      record_beats_of(groups)));
     end
 
+    // Every slice, one wide delta at each word in turn and every other delta zero, so the format
+    // depends on that word alone and a fit lost in either half of the line shows.
+    for (int s = 0; s < SLICES; s++) begin
+      for (int word = 1; word < 16; word++) begin
+        for (int k = 0; k < 4; k++) begin
+          push_line(s, 1'b0, 8'(4 * word + k), tag_of(s, 50), single_delta_line(word, (k == 3) ? 32 : 4 * (k + 1)));
+        end
+      end
+    end
+    wait_fills();
+    flush(8'h37);
+    if (last_lines != SLICES * 60) fail($sformatf("the single-delta flush carried %0d lines", last_lines));
+
     // records follow META_BASE
     csr_write_reg(REG_META_BASE, 32'hA7FF_FFFF);
     csr_expect(REG_META_BASE, 32'hA600_0000, '1, "META_BASE");

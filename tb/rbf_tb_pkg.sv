@@ -187,6 +187,17 @@ package rbf_tb_pkg;
     return line;
   endfunction
 
+  // every delta zero but the one of word, which needs exactly this width (32: no width holds it)
+  function automatic logic [511:0] single_delta_line(int word, int width);
+    /* verilator no_inline_task */
+    logic [511:0] line;
+    logic [31:0] base;
+    base = $urandom;
+    line = {16{base}};
+    line[32*word +: 32] = base + ((width == 32) ? 32'h0001_0000 : wide_delta(width));
+    return line;
+  endfunction
+
   // mix of every format with equal weight
   function automatic logic [2:0] random_format();
     return 3'($urandom_range(4));
