@@ -305,7 +305,7 @@ Slice registers
 Offset     Name              Access  Reset  Contents
 =========  ================  ======  =====  ================================================================================
 ``0x00``   ``BIST_CTRL``     WO             Writing 1 to ``[0]`` requests a BIST run
-``0x04``   ``BIST_STATUS``   RO      0      ``[0]`` busy, ``[1]`` done, ``[2]`` pass, ``[3]`` refused, ``[7:4]`` first failing macro, ``[15:8]`` its failing address
+``0x04``   ``BIST_STATUS``   RO      0      ``[0]`` busy, ``[1]`` done, ``[2]`` pass, ``[3]`` refused, ``[7:4]`` first failing macro, ``[15:8]`` address of its first failing read
 ``0x08``   ``TAG_READ``      WO             ``[8]`` cache, ``[7:0]`` index: reads that line's tag and state word
 ``0x0C``   ``TAG_DATA``      RO      0      ``[31]`` done, ``[16]`` valid, ``[15:0]`` tag
 ``0x10``   ``LINE_STATUS``   RO      0      ``[0]`` any line dirty, ``[1]`` any line pending, ``[2]`` flush path busy, ``[3]`` fill queue not empty
@@ -323,7 +323,7 @@ Memory BIST
 
 Writing ``BIST_CTRL[0]`` = 1 starts this sequence in the slice:
 
-1. Closing. ``BIST_STATUS`` becomes busy (done, pass and refused clear), the
+1. Closing. ``BIST_STATUS`` becomes busy (every other field clears), the
    fill port closes and the top stops accepting context commands. Beats and
    commands already in flight land.
 2. After 16 cycles, the check. If any line is dirty or pending, the fill queue
@@ -333,7 +333,10 @@ Writing ``BIST_CTRL[0]`` = 1 starts this sequence in the slice:
 3. Run. March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) runs on
    all ten macros in parallel at the core clock. The first failing macro
    (0 to 3 color data, 4 to 7 depth data, 8 color tags, 9 depth tags) and
-   address are kept.
+   address are kept. The address is that of the first read in march order that
+   returns a wrong bit, and if several macros fail on that read, the lowest
+   number is kept. For example, a bit of color macro 1 stuck at 1 at address
+   0x9C fails the first r0 there, and ``BIST_STATUS`` ends as 0x9C12.
 4. End. Every macro holds zeros, so every tag array word reads as invalid
    (state 0). ``BIST_STATUS`` shows done, and pass if nothing failed; busy
    clears and the ports reopen.
