@@ -1965,6 +1965,8 @@ module rbf_cluster_tb;
     logic [31:0] value;
     int last_busy;
     int requested [SLICES];
+    logic [511:0] fault_line;
+    logic [7:0] fault_index;
     set_credit_delay(-1, 1, 3);
     for (int s = 0; s < SLICES; s++) begin
       old_index[s] = bank_index(s, s);
@@ -2126,6 +2128,34 @@ module rbf_cluster_tb;
     end
     tick(SETTLE);
     bist_window = 1'b0;
+
+    // a cell of color macro 1 in slice 3 stuck at 1: March C- reads 0 there first, in its first read element
+    fault_index = 8'h9C;
+    fault_line = make_line(FORMAT_RAW);
+    fault_line[128 + 77] = 1'b1;
+    fakeram_fault_pkg::key = fault_line[255:128];
+    fakeram_fault_pkg::stuck_bit = 77;
+    fakeram_fault_pkg::stuck_value = 1'b1;
+    fakeram_fault_pkg::armed = 1'b1;
+    push_line(3, 1'b0, fault_index, tag_of(3, 118), fault_line);
+    wait_fills();
+    flush(8'h57);
+    check_tag(3, 1'b0, fault_index);
+    bist_window = 1'b1;
+    csr_write_reg(slice_register(3, REG_BIST_CTRL), 32'h1);
+    bist_poll(3, 6000, value, last_busy);
+    if (value !== {16'h0, fault_index, 4'd1, 4'h2}) begin
+      fail($sformatf("BIST of slice 3 over a stuck cell at color macro 1, address %h gave status %h", fault_index, value));
+    end
+
+    // the same slice passes once the cell is repaired
+    fakeram_fault_pkg::armed = 1'b0;
+    csr_write_reg(slice_register(3, REG_BIST_CTRL), 32'h1);
+    bist_poll(3, 6000, value, last_busy);
+    if (value !== 32'h6) fail($sformatf("BIST of slice 3 after the repair gave status %h, not done and passed", value));
+    bist_wipe(3, cycle);
+    bist_window = 1'b0;
+    check_tag(3, 1'b0, fault_index);
     check_all_clean();
     check_flush_registers();
   endtask
