@@ -48,7 +48,7 @@ Closed:
 
 - Specification, interface and the project's design review table (`doc/`), with the second review's cases S1 to S6.
 - Protocol models of the messages and of the slice's array pipeline (`make model`, about 13 minutes).
-- Reference model, RTL of every unit at full size, and the cluster testbench: all twelve runs pass; coverage passes in the slice's whole sign-off run (99% of lines, 98% of branches), and mutants on both levels (the slice 26 of 30 and 18 of 20 in control logic, the cluster 30 of 30 and 18 of 20); the cluster's coverage (99% and 99%) was measured before its spine stages.
+- Reference model, RTL of every unit at full size, and the cluster testbench: all twelve runs pass; coverage passes in the slice's whole sign-off run (99% of lines, 98% of branches), and mutants on both levels (the slice 26 of 30 and 18 of 20 in control logic, the cluster 30 of 30 and 19 of 20); the cluster's coverage (99% and 99%) was measured before its spine stages.
 - The slice partition: placed, clock tree, routed, ECO stage, filled GDS and hand-off views (LEF, Liberty at SS, TT and FF, one corner a session); whole sign-off PASS.
 - Scan shift through every chain of both levels (`make scan-shift`), the four-state reset check, and equivalence of the last netlist of each level with the RTL in CI.
 
