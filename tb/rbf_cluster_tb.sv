@@ -995,6 +995,18 @@ module rbf_cluster_tb;
     end
   endtask
 
+  // The clocks' ratio is 6.75, so gaps of 0 to 3 reg_clk cycles between the reads move them across
+  // both phases of clk.
+  task automatic check_tag_held(int slice, logic cache, logic [7:0] index);
+    check_tag(slice, cache, index);
+    for (int gap = 0; gap < 4; gap++) begin
+      repeat (gap) @(negedge reg_clk);
+      csr_expect(slice_register(slice, REG_TAG_DATA),
+                 {1'b1, 14'd0, model_valid[slice][cache][index], model_tag[slice][cache][index]}, '1,
+                 $sformatf("TAG_DATA of slice %0d held", slice));
+    end
+  endtask
+
   task automatic bist_poll(int slice, int limit_cycles, output logic [31:0] value, output int last_busy_cycle);
     int start;
     int read_start;
@@ -1636,6 +1648,40 @@ module rbf_cluster_tb;
     check_all_clean();
   endtask
 
+  // case 7: every bank holds eight color lines and three depth lines, so depth row 2 is read last. After
+  // the command each slice refills depth row 2 of every bank, in slot order and with a new tag. Each
+  // refill waits at the head of the fill queue from about the start of its bank until that line's read.
+  task automatic order_late();
+    int accept_at;
+    for (int s = 0; s < SLICES; s++) begin
+      for (int b = 0; b < 16; b++) begin
+        for (int row = 0; row < 8; row++) push_line(s, 1'b0, bank_index(b, row), tag_of(s, 118), make_line(random_format()));
+        for (int row = 0; row < 3; row++) push_line(s, 1'b1, bank_index(b, row), tag_of(s, 118), make_line(random_format()));
+      end
+    end
+    wait_fills();
+    start_accept_log();
+    accept_at = cycle + 8;
+    request_command(8'h3A, accept_at - 1);
+    for (int s = 0; s < SLICES; s++) begin
+      for (int t = 0; t < 16; t++) begin
+        push_line(s, 1'b1, bank_index(slot_bank(s, t), 2), tag_of(s, 119), make_line(random_format()), accept_at);
+      end
+    end
+    wait_flush(4000);
+    expect_command_at(accept_at);
+    for (int s = 0; s < SLICES; s++) begin
+      expect_accept(s, 1'b1, bank_index(slot_bank(s, 0), 2), tag_of(s, 119), 1'b0, accept_at + 1);
+      expect_lines(s, 176, "late, flush 1");
+    end
+    accept_logging = 1'b0;
+    wait_fills();
+    for (int s = 0; s < SLICES; s++) check_line_status(s, 4'h1);
+    flush(8'h3B, 2000);
+    for (int s = 0; s < SLICES; s++) expect_lines(s, 16, "late, flush 2");
+    check_all_clean();
+  endtask
+
   // a command between the two halves of a line, in every slice
   task automatic run_split();
     logic [7:0] index [SLICES];
@@ -1711,6 +1757,7 @@ module rbf_cluster_tb;
     order_edge();
     order_chain();
     order_held();
+    order_late();
     check_flush_registers();
   endtask
 
@@ -1810,6 +1857,19 @@ module rbf_cluster_tb;
                      record_beats_of(groups)));
     end
 
+    // Every slice, one wide delta at each word in turn and every other delta zero, so the format
+    // depends on that word alone and a fit lost in either half of the line shows.
+    for (int s = 0; s < SLICES; s++) begin
+      for (int word = 1; word < 16; word++) begin
+        for (int k = 0; k < 4; k++) begin
+          push_line(s, 1'b0, 8'(4 * word + k), tag_of(s, 50), single_delta_line(word, (k == 3) ? 32 : 4 * (k + 1)));
+        end
+      end
+    end
+    wait_fills();
+    flush(8'h37);
+    if (last_lines != SLICES * 60) fail($sformatf("the single-delta flush carried %0d lines", last_lines));
+
     // records follow META_BASE
     csr_write_reg(REG_META_BASE, 32'hA7FF_FFFF);
     csr_expect(REG_META_BASE, 32'hA600_0000, '1, "META_BASE");
@@ -1905,6 +1965,8 @@ module rbf_cluster_tb;
     logic [31:0] value;
     int last_busy;
     int requested [SLICES];
+    logic [511:0] fault_line;
+    logic [7:0] fault_index;
     set_credit_delay(-1, 1, 3);
     for (int s = 0; s < SLICES; s++) begin
       old_index[s] = bank_index(s, s);
@@ -2066,6 +2128,34 @@ module rbf_cluster_tb;
     end
     tick(SETTLE);
     bist_window = 1'b0;
+
+    // a cell of color macro 1 in slice 3 stuck at 1: March C- reads 0 there first, in its first read element
+    fault_index = 8'h9C;
+    fault_line = make_line(FORMAT_RAW);
+    fault_line[128 + 77] = 1'b1;
+    fakeram_fault_pkg::key = fault_line[255:128];
+    fakeram_fault_pkg::stuck_bit = 77;
+    fakeram_fault_pkg::stuck_value = 1'b1;
+    fakeram_fault_pkg::armed = 1'b1;
+    push_line(3, 1'b0, fault_index, tag_of(3, 118), fault_line);
+    wait_fills();
+    flush(8'h57);
+    check_tag(3, 1'b0, fault_index);
+    bist_window = 1'b1;
+    csr_write_reg(slice_register(3, REG_BIST_CTRL), 32'h1);
+    bist_poll(3, 6000, value, last_busy);
+    if (value !== {16'h0, fault_index, 4'd1, 4'h2}) begin
+      fail($sformatf("BIST of slice 3 over a stuck cell at color macro 1, address %h gave status %h", fault_index, value));
+    end
+
+    // the same slice passes once the cell is repaired
+    fakeram_fault_pkg::armed = 1'b0;
+    csr_write_reg(slice_register(3, REG_BIST_CTRL), 32'h1);
+    bist_poll(3, 6000, value, last_busy);
+    if (value !== 32'h6) fail($sformatf("BIST of slice 3 after the repair gave status %h, not done and passed", value));
+    bist_wipe(3, cycle);
+    bist_window = 1'b0;
+    check_tag(3, 1'b0, fault_index);
     check_all_clean();
     check_flush_registers();
   endtask
@@ -2117,6 +2207,38 @@ module rbf_cluster_tb;
     taken = last_done_cycle - last_cmd_cycle;
     note($sformatf("eight lines in slot 12: ctx_done after %0d cycles", taken));
     if (taken > reference + 32) fail($sformatf("a flush with work in slot 12 only took %0d cycles", taken));
+
+    // A lone line of bank b leaves in the same time from every slice that reads b after slot 0,
+    // because slots without work are skipped and grants take the same time for every slice. The slot
+    // move costs at most 12 cycles over a read in slot 0: the top ignores the reports for 8 cycles
+    // after the start, and the new bank passes 4 registers (slot, its own stage, beside the slice,
+    // slice input) before the walker can take it.
+    for (int b = 0; b < 16; b++) begin
+      int slot_zero;
+      int later;
+      slot_zero = -1;
+      later = -1;
+      for (int s = 0; s < SLICES; s++) begin
+        int slot;
+        slot = (b - slot_bank(s, 0) + 16) % 16;
+        push_line(s, 1'(s / 4), bank_index(b, 2 * (s % 4) + 1), tag_of(s, 125), make_line(FORMAT_DELTA4));
+        wait_fills();
+        flush(8'(8'hB0 + b), 200);
+        taken = last_done_cycle - last_cmd_cycle;
+        if (slot == 0) begin
+          slot_zero = taken;
+        end else if (later < 0) begin
+          later = taken;
+        end else if (taken != later) begin
+          fail($sformatf("a lone line of bank %0d in slot %0d of slice %0d: ctx_done after %0d cycles, %0d in an earlier slice",
+                         b, slot, s, taken, later));
+        end
+      end
+      note($sformatf("a lone line of bank %0d: ctx_done after %0d cycles in slot 0, %0d in later slots", b, slot_zero, later));
+      if (slot_zero >= 0 && later > slot_zero + 12) begin
+        fail($sformatf("a lone line of bank %0d took %0d cycles after a slot move, %0d in slot 0", b, later, slot_zero));
+      end
+    end
 
     // a lone line in each slice, at each place of its bank in turn, is its bank's last and closes its group
     for (int k = 0; k < 32; k++) begin
@@ -2483,6 +2605,14 @@ module rbf_cluster_tb;
     hold_credits(4'h0);
     wait_flush();
     check_flush_registers();
+
+    // TAG_DATA keeps its word until the next TAG_READ, whenever it is read
+    for (int s = 0; s < SLICES; s++) begin
+      push_line(s, s[0], bank_index(s + 3, 9), tag_of(s, 4020 + 5 * s), make_line(random_format()));
+    end
+    wait_fills();
+    for (int s = 0; s < SLICES; s++) check_tag_held(s, s[0], bank_index(s + 3, 9));
+    flush(8'h5B);
   endtask
 
   // random traffic, random credit delays and commands at random times
