@@ -33,10 +33,52 @@ sdc = ["constraints/rbf_cluster.shift.sdc"]
 
 # resets
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_slice_*.rst_n"]
+modes = ["func"]
+reason = "each slice releases the core reset through its own two-flop synchronizer, which the slice's own sign-off checks"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "both resets are asserted asynchronously and released by a synchronizer in their own domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage2_q", "u_port_reset.stage2_q"]
+modes = ["func"]
+reason = "the register port keeps a port that is ready only while both domains are out of reset, so each domain's released reset enters a two-flop synchronizer in the other"
+
+# register port
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr_port.request_level", "u_csr_port.answer_level"]
+modes = ["func"]
+reason = "four-phase handshake: the request level crosses into clk and the answer level back into reg_clk, each through two flip-flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["csr_write", "csr_addr", "csr_wdata"]
+to = ["u_csr_port.write_q", "u_csr_port.addr_q", "u_csr_port.wdata_q"]
+modes = ["func"]
+reason = "the port holds the write bit, address and data while its request is up, and clk loads them only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_port.read_hold"]
+to = ["u_csr_port.rdata_q"]
+modes = ["func"]
+reason = "the read data is held in clk while the answer level is up, and reg_clk loads it only once the synchronized answer is seen"
+
+# scan data
+[[crossing]]
+scheme = "other"
+from = ["test_scan_in"]
+to = ["u_slice_*.test_scan_in"]
+modes = ["func"]
+reason = "scan data is taken only in shift, where test_scan_en is 1; in functional mode the scan enable is held at 0"
 
 [[inserted]]
 hold = { test_scan_en = 0, test_mode = 0 }
