@@ -92,7 +92,11 @@ Record                      Decision
 `record-channel.rst`_       Records on their own address's channel, in a queue of their own
 `slice-closure.rst`_        Capture registers in the pin channels, chains by clock gate, port
                             buffers, gated scan outputs, ECO on extracted wires, M5 pitch 2.7 um
-`cluster-route.rst`_        Cluster routed with 0 router violations; setup at SS -119 ps open
+`cluster-route.rst`_        Cluster routed with 0 router violations; ingress band, chain by
+                            nearness, ECO order: -75.5 to -11.6 ps
+`cluster-signoff.rst`_      First whole sign-off of the cluster; setup -6.9 ps, two slew pins
+                            and crossing entries open
+`rtl-freeze.rst`_           RTL frozen at 1ab5611; coverage and mutants at the freeze
 ==========================  ==================================================================
 
 .. _bench-rate.rst: bench-rate.rst
@@ -104,6 +108,8 @@ Record                      Decision
 .. _record-channel.rst: record-channel.rst
 .. _slice-closure.rst: slice-closure.rst
 .. _cluster-route.rst: cluster-route.rst
+.. _cluster-signoff.rst: cluster-signoff.rst
+.. _rtl-freeze.rst: rtl-freeze.rst
 
 Pictures
 --------
@@ -120,8 +126,7 @@ Sign-off excerpts
 -----------------
 
 ``signoff-rbf_slice.txt`` holds the verdict lines of the slice's whole
-sign-off run at 461697f (SIGNOFF PASS). ``signoff.csv`` is written by that
-command's ``--record`` option and holds the figures that later whole runs
-are compared with. ``signoff-rbf_cluster-layout.txt`` holds the grid, macro
-and slack checks on the routed cluster of c7eebc4; they took over an hour,
-which is why CI leaves them out.
+sign-off run at ed9fe43 (SIGNOFF PASS), and ``signoff-rbf_cluster.txt``
+those of the cluster's whole run at 578c2f2. ``signoff.csv`` is written by
+that command's ``--record`` option and holds the figures that later whole
+runs are compared with.

@@ -8,12 +8,14 @@ the last rows are from ``signoff run signoff/rbf_cluster.toml --only
 slack,electrical,clocks``, one corner a session on its own extraction.
 
 The top now reaches detailed routing with no router violations, in about
-seven minutes after synthesis. Run L's sign-off timing is still short by
-119 ps at SS on one ingress path and by up to 42 ps on fill paths, with hold
-at FF met by 1 ps. Run M, with the ECO on extracted wires, ends at -75.5 ps
-by the flow's own extraction; the sign-off's functional timing reads
--54.8 ps at SS on the same ingress path (hold +1.3 ps at FF), and its scan
-and clock checks were not reached.
+seven minutes after synthesis. Run L's sign-off timing was short by 119 ps
+at SS on one ingress path and by up to 42 ps on fill paths, with hold at FF
+met by 1 ps. Run M, with the ECO on extracted wires, ended at -75.5 ps by
+the flow's own extraction (the sign-off's -54.8 ps at SS on the same ingress
+path). Runs N to Q kept the ingress registers beside their slices, ordered
+the top's scan chains by nearness, freed the register port's input nets and
+moved the ECO's slew repair ahead of its timing repair; run Q ends at
+-11.6 ps by the flow and -6.9 ps by the whole sign-off.
 
 Causes and fixes
 ----------------
@@ -154,14 +156,11 @@ routed clean with 190.
 What is open
 ------------
 
-The same RTL and flow gave -7 to -72 ps at global route from one synthesis
-to the next, since the top's synthesis reads the slice's abstract and each
-new abstract gave a different netlist. The placer draws all eight ingress
-stages to the crossbar, up to 400 um from their slices; fencing them beside
-the slices crowded the spine and stretched the scan links, which the chain
-order (by each gate's mean x) sends across the die. The worst path of run L
-is such a stage: 13 buffers of wire from slice 0, into a register that the
-ECO left alone on a leaf, 150 ps ahead of its stage. In run M the ECO's hold
-repair left small buffers on the same kind of wire from slice 6 (-75.5 ps). The fill inputs have no
-room left between setup at SS and hold at FF. Their registers' clock, routed
-through the channels, runs early at SS and late at FF against the mean.
+Run Q (commit 578c2f2) went through the whole sign-off
+(``cluster-signoff.rst``): setup at SS -6.9 ps on the fill inputs, with hold
+met. The fill inputs still sit between setup at SS and the hold cells that
+the fast corner needs on each bit, and their registers' clock, routed through
+the channels, spreads further than the rest of the top's tree. Commit 71fb420
+frees the slices' scan input nets as well, which cured two slew misses there;
+its flow ends at -1.4 ps (TNS -11 ps) with hold +9.7 ps, and ``make ci`` on a
+clean checkout reproduced those figures.

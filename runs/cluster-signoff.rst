@@ -1,0 +1,119 @@
+Cluster whole sign-off
+======================
+
+Run: ``signoff run signoff/rbf_cluster.toml --record -j 10`` on the routed and
+filled cluster of commit 578c2f2 (``make BLOCK=rbf_cluster final``), with the
+slice database whose own whole run passed at ed9fe43. It ran for
+3 h 19 min at ten cores, with up to 19 GB for the command itself and 11 GB
+for each timing session, and was stopped in its routing check, the last one
+left. The verdict lines are in ``signoff-rbf_cluster.txt``.
+
+Results
+-------
+
+Passed: lock, rebuilt (the bump map), size, structure, design, bench (16
+items), equivalence, RTL comparison, coverage, gate-level simulation (24
+runs), placement, grid, macros, LVS (metal traced to the cells' and the
+slices' pins), power, DRC (744 of 3,720 windows, no rule beyond those that
+stock blocks break), parasitics and corners. The timing audits passed as well:
+exceptions, clocks (16 items), constrained endpoints, SDC and IR (0.89% on
+VDD and 0.77% on VSS against 1.9%, but see below).
+
+Open or failed:
+
+.. code-block:: text
+
+   OPEN  mutants    25 of 30 caught (at least 26); the bench of 1ab5611 catches 30 of 30
+   OPEN  slack      setup/func/SS: -6.9 ps, fill5_addr[4] to g_fill[5].u_fill_stage.addr_q[4];
+                    433 of 27,009 endpoints miss, by 930 ps in all
+   FAIL  electrical slew, every mode and corner: rebuffer14746/A 462 ps, rebuffer14743/A 383 ps
+                    at SS (at most 320)
+   FAIL  crossings  117 crossings with no entry (register port, resets, scan data);
+                    rst_n reaches u_slice_N.rst_n, which is no flip-flop
+   stopped routing  the router's checker, on tiles of 17 um in eight strips, found
+                    9,716 end-of-line keep-out markers at the slices' M4 and M5 pins and
+                    about 240 markers on the spine's signal wires (end-of-line, spacing,
+                    minimum width); the passes on other tile sizes, which drop markers
+                    that only a tile's edge makes, had not ended after 2 h 43 min
+
+Causes and fixes
+----------------
+
+*Setup at SS.* Every one of the worst paths runs from a fill port into its
+fill register in the west strip: 300 ps of input budget from the mean clock
+arrival, then the port buffer, the wire and the hold cells that the fast
+corner needs on each of the 2,272 fill bits. The flow's own extraction read
+-11.6 ps on the same database, on the register bus read data from slice 2,
+and the sign-off read that path as met. Nothing was changed for it yet.
+
+*Slew on two scan inputs.* ``test_scan_in[4]`` and ``test_scan_in[6]`` enter
+on the north edge and cross 360 um of the spine to their slices. The flow
+holds every port net from placement on, so that no repair takes a port
+buffer out, and the placement's repair had already moved both port buffers
+next to their loads. Commit 71fb420 leaves the ``test_scan_in*`` nets to
+the later repairs, as it already did for the register port. The flow's own
+report on that database has no pin over a limit, setup at -1.4 ps (TNS
+-11 ps) and hold at +9.7 ps, with 21,000 more buffer and hold cells
+(11,602 um2 of cells against 10,575). No sign-off run has judged it yet.
+
+*Crossings.* The cluster's configuration had only the entry for the two raw
+resets. The run drafted the rest, and the configuration now names them: the
+register port's request and answer levels (two-flop synchronizers), the held
+address, write data and read data (qualified by those synchronizers), each
+domain's released reset entering a synchronizer in the other, and scan data
+into the slices. The raw core reset reaches the slices' own reset pins, and
+each slice's synchronizer is checked in the slice's own run; that crossing
+now has an entry of its own ahead of the reset entry. None of this has been
+run yet.
+
+*Router checker at the slice pins.* The top's wires end on the slices' M4
+pins, and the checker holds the end-of-line keep-out of those wire ends
+against the pin shapes of the slice's abstract, which the router did not
+(0 violations after routing and after the ECO). The KLayout deck on the
+merged GDS passed, but it does not judge M4 spacing on ASAP7 (a rule that
+stock blocks break too). Whether the markers are real at the merged layout
+is open; the abstract's pin shapes and the way the top's wires reach them
+are the next thing to look at.
+
+*Mutants.* The draw over the cluster changed with the spine stages, and the
+bench of 578c2f2 missed five of thirty. The bench of 1ab5611 adds tag reads
+at every clock phase, refills after the command, a lone line of every bank in
+every slot, lines with one wide delta and a stuck macro cell under BIST, and
+the command's mutant check then catches 30 of 30 and 19 of 20.
+
+What the project's own checks read
+----------------------------------
+
+``make checks`` on the same databases (``build/checks``):
+
+========================  =================================================  ======
+Check                     Result                                             Verdict
+========================  =================================================  ======
+flat-timing               setup at SS -10.8 ps (TNS -2,349 ps), hold at FF   fail
+                          +9.7 ps, every read net with parasitics
+clock-skew                cluster 95.7 ps at SS and 61.9 ps at FF; each      fail
+                          slice 41.4 and 25.1 ps; 317 of 11,656 port
+                          registers beyond 37 ps of the mean at SS (worst
+                          42.8 ps, ``u_slice_2/u_mbist.busy``), none at FF
+partition-outline         utilization 65.7% (61 to 65%), outline 1.502:1     fail
+slice-channels            seven channels of 10.26 um (at most 12)            pass
+vt-share                  SLVT 7.2% of the cluster's cells (at most 32%)     pass
+========================  =================================================  ======
+
+Not run or not judged
+---------------------
+
+The power and IR checks took the slices' power from their timing views,
+which carry none: the cluster read 37.5 mW, the top's own cells alone,
+against 78.2 mW for each slice in the slice's own run. The drop of 0.89%
+therefore leaves out the current that the eight slices draw through the
+top's grid, and is no measure of the 1.9% share. The command takes a
+hardened block's power from that block's own whole run, which ``make
+signoff`` leaves in ``build/signoff/rbf_slice``; this run's slice run had been
+written elsewhere. The drop at 1.25 times the virus power has no own script
+yet.
+
+The sign-off's clocks check passed, while the project's own skew check
+failed on the port registers. The own check counts the slices' port
+registers at the cluster's mean arrival (6,080 of the 11,656), the command's
+the top's own; the own check's reading is the one listed.

@@ -11,36 +11,44 @@ with 80 SRAM macros.
 
 ![Placed cluster, slices on the west, spine on the east](runs/rbf_cluster.4_place.png)
 
-**Status: not signed off.** The slice partition has a whole sign-off run
-with SIGNOFF PASS (commit `461697f`). The cluster is routed at full size with
-no router violations and its GDS is written, but setup at SS is still short
-(-180.8 ps) and no whole sign-off run of the cluster has been made. The RTL is
-not frozen. [runs/](runs/README.rst) has the run table and a record of each
-run that decided something; the figures below name their run.
+**Status: not signed off.** The slice partition passes its whole sign-off
+run (SIGNOFF PASS, commit `ed9fe43`). The cluster has its first whole
+sign-off run, on the routed and filled cluster of commit `578c2f2`: function,
+equivalence, coverage, gate-level simulation, placement, grid, macros, LVS,
+DRC, power, IR and the timing audits pass, and setup at SS (-6.9 ps), slew
+on two scan-input buffers, the clock-domain crossings' entries and the
+router check's markers at the slice pins are open, with mutants that the
+bench now catches. The run was stopped in its routing check, the last one. Commit `71fb420` frees the scan inputs' nets, and the
+flow's own report then has no slew miss and -1.4 ps of setup; no sign-off
+run has judged that database yet. The RTL is frozen at commit `1ab5611`.
+[runs/](runs/README.rst) has the run table and a record of each run that
+decided something; the figures below name their run.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 740.7 ps (1.35 GHz) | slice: setup +20.2 ps, hold +9.8 ps at every corner and mode; cluster: setup -180.8 ps at SS (62 of 27,009 endpoints), hold met | slice: whole sign-off at `461697f`; cluster: sign-off slack check on the routed cluster of `c7eebc4` |
-| Line rate at L = 8 (`line_interval_x100 * lanes`) | at most 1600 | 1600 (200 x 8) | bench `test=rate`, in the slice's whole sign-off |
+| Core clock at SS, 0.63 V, 100 C | 740.7 ps (1.35 GHz) | slice: setup +26.7 ps, hold +9.9 ps at every corner and mode; cluster: setup -6.9 ps at SS (433 of 27,009 endpoints), hold met at every corner | slice: whole sign-off at `ed9fe43`; cluster: whole sign-off at `578c2f2` |
+| Line rate at L = 8 (`line_interval_x100 * lanes`) | at most 1600 | 1600 (200 x 8) | bench `test=rate`, in both whole sign-off runs |
 | Line rate at L = 2 to 8 | 16/L cycles a line | 800, 533, 400, 319, 266, 228, 200 (x 100) | `tests/lane_rate.sh` (`runs/record-channel.rst`) |
-| Flush latency from command acceptance | at most 17 cycles | 16 | bench `test=latency` |
+| Flush latency from command acceptance | at most 17 cycles | 16 | bench `test=latency`, in both whole sign-off runs |
 | Cells a partition | about 38,000 | 35,847 (synthesis) | slice whole sign-off |
-| Cells of the top's own logic | about 20,000 | 30,269 (synthesis) | `runs/cluster-route.rst`, run L |
-| Partition utilization | 63% | 63.0% at the floorplan, 65.8% routed and filled | own check `partition-outline` (fails on the routed slice) |
+| Cells of the top's own logic | about 20,000 | 30,282 (synthesis) | cluster whole sign-off |
+| Partition utilization | 63% | 63.0% at the floorplan, 65.7% routed and filled | own check `partition-outline` (fails) |
 | Partition outline | 1.5:1 wide | 214.92 x 143.10 um (1.502:1) | own check `partition-outline` |
-| Top channels between slices | at most 12 um | 10.26 um | floorplan check in CI |
-| Skew in a partition | 60 ps | 35 ps; port registers within 13 ps of their mean (37 ps allowed) | slice whole sign-off (clocks) |
-| Skew across the cluster | 120 ps | not met; the top's tree is not closed | own check `clock-skew`, not run on the final cluster |
-| SLVT share of cells | at most 32% | slice 7.7%, top 5.6%, cluster 2.8% | own check `vt-share` (slice routed at `1ef277f`, top placed) |
-| Static IR at 1.25 x virus power | at most 3% a rail | slice 0.22% at virus power against its 0.5% share (0.27% at 1.25 x); top not measured | slice whole sign-off (ir) |
-| Power on the virus run | reported | slice 78.4 mW (TT) | slice whole sign-off (power) |
+| Top channels between slices | at most 12 um | 10.26 um | own check `slice-channels`, and the floorplan check in CI |
+| Skew in a partition | 60 ps | 41.4 ps at SS, 25.1 ps at FF, in every slice of the cluster | own check `clock-skew` on the cluster of `578c2f2` |
+| Skew across the cluster | 120 ps | 95.7 ps at SS, 61.9 ps at FF | own check `clock-skew` on the cluster of `578c2f2` |
+| Port registers within 37 ps of the mean arrival | every corner | slice: 13 ps; cluster: 317 of 11,656 outside at SS (worst 42.8 ps), all inside at FF | slice whole sign-off (clocks); own check `clock-skew` (fails at SS) |
+| SLVT share of cells | at most 32% | cluster 7.2% (slices and top together) | own check `vt-share` on `578c2f2` |
+| Static IR at 1.25 x virus power | at most 3% a rail | slice 0.22% at virus power against its 0.5% share; cluster 0.89% (VDD) and 0.77% (VSS) against 1.9%, without the slices' current, so not yet a measure of the target | slice whole sign-off (ir); cluster whole sign-off (ir), [runs/cluster-signoff.rst](runs/cluster-signoff.rst) |
+| Power on the virus run | reported | slice 78.2 mW (TT); top's own cells 37.5 mW | slice and cluster whole sign-off (power) |
 
 The IR limit is shared as the plan derives it: 3% at 1.25 times the virus
 power is 2.4% at the virus power, 0.5% inside a slice and 1.9% from the bumps
 to the slice pins. Static drop scales with current, so the sign-off's check
-at the virus power against these shares holds the 1.25 x target.
+at the virus power against these shares holds the 1.25 x target. No own
+script measures the drop at 1.25 times the virus power yet.
 
 ## What is closed and what is open
 
@@ -48,16 +56,22 @@ Closed:
 
 - Specification, interface and the project's design review table (`doc/`), with the second review's cases S1 to S6.
 - Protocol models of the messages and of the slice's array pipeline (`make model`, about 13 minutes).
-- Reference model, RTL of every unit at full size, and the cluster testbench: all twelve runs pass; coverage passes in the slice's whole sign-off run (99% of lines, 98% of branches), and mutants on both levels (the slice 26 of 30 and 18 of 20 in control logic, the cluster 30 of 30 and 19 of 20); the cluster's coverage (99% and 99%) was measured before its spine stages.
+- Reference model, RTL of every unit at full size, and the cluster testbench: all twelve runs pass. Coverage: slice 99.2% of lines and 98.5% of branches (whole sign-off); mutants: slice 26 of 30 and 18 of 20 in control logic, cluster 30 of 30 and 19 of 20 (`make ci`).
+- RTL freeze at `1ab5611` ([runs/rtl-freeze.rst](runs/rtl-freeze.rst)); coverage runs in CI from here on.
 - The slice partition: placed, clock tree, routed, ECO stage, filled GDS and hand-off views (LEF, Liberty at SS, TT and FF, one corner a session); whole sign-off PASS.
+- The cluster: routed with no router violations, ECO stage, filled and merged GDS with the slice's, and a whole sign-off run on record.
 - Scan shift through every chain of both levels (`make scan-shift`), the four-state reset check, and equivalence of the last netlist of each level with the RTL in CI.
 
-Open (listed in `signoff/pending` where the sign-off command judges them):
+Open (listed in `signoff/pending`; the project's own checks under keys without a colon):
 
-- Cluster setup at SS (-180.8 ps): ingress registers drawn to the crossbar and fill inputs between setup at SS and hold at FF; the top's clock tree does not yet meet the 120 ps skew across the cluster.
-- The cluster's whole sign-off run and its layout checks in CI, the flat timing and skew checks on the final cluster, and IR drop from the bumps.
-- Routed slice utilization 65.8% against 63% plus or minus two points.
-- RTL freeze: the top's RTL still changes with its timing closure.
+- Cluster setup at SS: -6.9 ps by the sign-off at `578c2f2`, -10.8 ps by the flat timing check; the fill inputs sit between setup at SS and the hold cells that FF needs.
+- Port registers of the cluster more than 37 ps from the mean clock arrival at SS (317 registers, worst 42.8 ps).
+- Slew on two scan-input buffers of the cluster at `578c2f2`, cured in the flow at `71fb420` but not yet judged by a sign-off run.
+- The cluster's clock-domain crossing entries, written after the `578c2f2` run and not yet judged.
+- The sign-off's router check on the cluster: on its first tile size it found 9,716 end-of-line keep-out markers where the top's wires meet the slices' pins and about 240 on the spine's wires; the whole run was stopped before its passes on other tile sizes ended.
+- Routed slice utilization 65.7% against 63% plus or minus two points.
+- A whole sign-off run of the cluster takes about two and a half hours here, most of it DRC over 744 windows and the timing audits, so CI holds the cluster to its own routed reports instead (`tests/routed_gate.py`).
+- IR drop of the cluster with the slices' current: the cluster's run took the slices' power from their views, which carry none. An own script for IR drop at 1.25 times the virus power.
 
 ## Using the repository
 
@@ -66,21 +80,24 @@ The test command, which `.ci/run` calls, is
     make ci
 
 It runs the sign-off command's function checks (lock, design, bench,
-mutants) on both levels, synthesizes and places both levels at full size,
-runs the early constraint check on each placed level and the project's
-floorplan check (and its check on bad inputs), takes both levels to their
-filled GDS, runs the sign-off's macro, grid, routing and slack checks on the
-slice and proves each level's last netlist equal to its RTL. A miss fails CI
-unless `signoff/pending` lists it. The cluster's layout checks took more than
-25 minutes and are left to `make signoff` for now.
+mutants, coverage) on both levels, synthesizes and places both levels at
+full size, runs the early constraint check on each placed level and the
+project's floorplan check (and its check on bad inputs), takes both levels
+through detailed routing and the ECO stage to their filled GDS, holds each
+routed level to its own router, slew and slack reports (`make routed-gate`,
+and its check on bad inputs), runs the sign-off's macro, grid, routing and
+slack checks on the slice and proves each level's last netlist equal to its
+RTL. A miss fails CI unless `signoff/pending` lists it. The cluster's
+sign-off layout checks run in `make signoff`.
 
 Other targets: `make synth|floorplan|pdn|place|cts|groute|route|eco|final BLOCK=rbf_slice|rbf_cluster`,
 `make views` (the slice's abstract and timing views), `make image BLOCK=...`,
 `make model` (the protocol models, outside CI), `tests/bench.sh [RUN...]`,
 `tests/lane_rate.sh`, `tests/four_state.sh xcheck`, `make scan-shift BLOCK=...`,
-`make equivalence BLOCK=...`, `make checks` (the project's own checks of flat
-timing, skew, outline, channels and SLVT share) and `make signoff` (the
-sign-off command on both levels, then those checks).
+`make equivalence BLOCK=...`, `make routed-gate BLOCK=...`, `make checks` (the
+project's own checks of flat timing, skew, outline, channels and SLVT share)
+and `make signoff` (both levels built to GDS, the sign-off command on each,
+then those checks).
 
 Tools the project needs: the sign-off command `signoff` (the project's
 sign-off; only SIGNOFF PASS is signed off), the synthesis, layout, simulation
