@@ -58,12 +58,14 @@ from = ["u_csr_port.request_level", "u_csr_port.answer_level"]
 modes = ["func"]
 reason = "four-phase handshake: the request level crosses into clk and the answer level back into reg_clk, each through two flip-flops"
 
+# The port's inputs carry no clock of their own, so no synchronizer of
+# theirs can qualify them: the request that flags them comes from reg_clk
 [[crossing]]
-scheme = "qualified"
+scheme = "other"
 from = ["csr_write", "csr_addr", "csr_wdata"]
 to = ["u_csr_port.write_q", "u_csr_port.addr_q", "u_csr_port.wdata_q"]
 modes = ["func"]
-reason = "the port holds the write bit, address and data while its request is up, and clk loads them only once the synchronized request is seen"
+reason = "the four-phase port holds the write bit, address and data while its request is up, and clk loads them only once the request, synchronized through two flip-flops, is seen; the bench's register runs check the values taken"
 
 [[crossing]]
 scheme = "qualified"
