@@ -81,6 +81,31 @@ at every clock phase, refills after the command, a lone line of every bank in
 every slot, lines with one wide delta and a stuck macro cell under BIST, and
 the command's mutant check then catches 30 of 30 and 19 of 20.
 
+Partial run on 71fb420
+----------------------
+
+``signoff run signoff/rbf_cluster.toml --only crossings,electrical,slack,power,ir``
+on the cluster of commit 71fb420 (the scan input nets freed), with the
+crossing entries, and then ``--only crossings`` again once the register
+port's held inputs were given the scheme ``other``:
+
+.. code-block:: text
+
+   PASS  crossings   9 of 10 items (the tenth: the pending row it made stale)
+         note: listed with a reason, and not verified: other/rst_n, other/csr_write, other/test_scan_in
+   PASS  electrical  13 of 14 items (the fourteenth: the pending row it made stale);
+                     worst slew at SS 212 ps of 320
+   OPEN  slack       setup/func/SS: -12.7 ps, u_xbar.grant_side[7] to u_xbar.idle_q;
+                     744 of 27,009 endpoints miss, by 3.7 ns in all; hold at FF +9.5 ps
+   PASS  power       the top's own cells 37.2 mW, and still no slice power
+
+The IR check was stopped: without the slices' power its figure means
+nothing. The configuration now gives each slice instance the 78.2 mW of the
+slice's own run (``macro_mw``), which the next run will use. The flow's own
+extraction read -1.4 ps on this database, against -12.7 ps here, so the
+freed scan nets cost the crossbar's idle flag more than the flow saw. The
+crossing and slew rows left ``signoff/pending``.
+
 What the project's own checks read
 ----------------------------------
 

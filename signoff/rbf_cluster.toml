@@ -95,3 +95,7 @@ built = "build/rbf_cluster/power_sources.toml"
 
 [power]
 workload = "test=virus"
+# The slice's timing views carry no power, and the cluster's run found none
+# for it, so each slice instance gets the virus power of the slice's own
+# whole run (typical corner, ed9fe43)
+macro_mw.rbf_slice = 78.2

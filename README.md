@@ -18,9 +18,10 @@ equivalence, coverage, gate-level simulation, placement, grid, macros, LVS,
 DRC, power, IR and the timing audits pass, and setup at SS (-6.9 ps), slew
 on two scan-input buffers, the clock-domain crossings' entries and the
 router check's markers at the slice pins are open, with mutants that the
-bench now catches. The run was stopped in its routing check, the last one. Commit `71fb420` frees the scan inputs' nets, and the
-flow's own report then has no slew miss and -1.4 ps of setup; no sign-off
-run has judged that database yet. The RTL is frozen at commit `1ab5611`.
+bench now catches. The run was stopped in its routing check, the last one.
+Commit `71fb420` frees the scan inputs' nets: a partial sign-off run on that
+database passes the slew limits and every crossing entry, and reads -12.7 ps
+of setup at SS (hold met). The RTL is frozen at commit `1ab5611`.
 [runs/](runs/README.rst) has the run table and a record of each run that
 decided something; the figures below name their run.
 
@@ -28,7 +29,7 @@ decided something; the figures below name their run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 740.7 ps (1.35 GHz) | slice: setup +26.7 ps, hold +9.9 ps at every corner and mode; cluster: setup -6.9 ps at SS (433 of 27,009 endpoints), hold met at every corner | slice: whole sign-off at `ed9fe43`; cluster: whole sign-off at `578c2f2` |
+| Core clock at SS, 0.63 V, 100 C | 740.7 ps (1.35 GHz) | slice: setup +26.7 ps, hold +9.9 ps at every corner and mode; cluster: setup -6.9 ps at SS (433 of 27,009 endpoints) at `578c2f2` and -12.7 ps (744) at `71fb420`, hold met at every corner | slice: whole sign-off at `ed9fe43`; cluster: whole sign-off at `578c2f2`, partial at `71fb420` |
 | Line rate at L = 8 (`line_interval_x100 * lanes`) | at most 1600 | 1600 (200 x 8) | bench `test=rate`, in both whole sign-off runs |
 | Line rate at L = 2 to 8 | 16/L cycles a line | 800, 533, 400, 319, 266, 228, 200 (x 100) | `tests/lane_rate.sh` (`runs/record-channel.rst`) |
 | Flush latency from command acceptance | at most 17 cycles | 16 | bench `test=latency`, in both whole sign-off runs |
@@ -64,14 +65,12 @@ Closed:
 
 Open (listed in `signoff/pending`; the project's own checks under keys without a colon):
 
-- Cluster setup at SS: -6.9 ps by the sign-off at `578c2f2`, -10.8 ps by the flat timing check; the fill inputs sit between setup at SS and the hold cells that FF needs.
+- Cluster setup at SS: -6.9 ps by the sign-off at `578c2f2` and -12.7 ps at `71fb420`, -10.8 ps by the flat timing check at `578c2f2`; the fill inputs sit between setup at SS and the hold cells that FF needs, and the crossbar's idle flag came short once the scan nets were freed.
 - Port registers of the cluster more than 37 ps from the mean clock arrival at SS (317 registers, worst 42.8 ps).
-- Slew on two scan-input buffers of the cluster at `578c2f2`, cured in the flow at `71fb420` but not yet judged by a sign-off run.
-- The cluster's clock-domain crossing entries, written after the `578c2f2` run and not yet judged.
 - The sign-off's router check on the cluster: on its first tile size it found 9,716 end-of-line keep-out markers where the top's wires meet the slices' pins and about 240 on the spine's wires; the whole run was stopped before its passes on other tile sizes ended.
 - Routed slice utilization 65.7% against 63% plus or minus two points.
 - A whole sign-off run of the cluster takes about two and a half hours here, most of it DRC over 744 windows and the timing audits, so CI holds the cluster to its own routed reports instead (`tests/routed_gate.py`).
-- IR drop of the cluster with the slices' current: the cluster's run took the slices' power from their views, which carry none. An own script for IR drop at 1.25 times the virus power.
+- IR drop of the cluster with the slices' current: the cluster's runs took the slices' power from their views, which carry none; the configuration now gives each slice its own run's 78.2 mW, not yet run. An own script for IR drop at 1.25 times the virus power.
 
 ## Using the repository
 
