@@ -140,11 +140,12 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
 VIEW_STAGE ?= 6_final
 export VIEW_STAGE
 ifeq ($(BLOCK),rbf_slice)
-$(BUILD)/views/rbf_slice.slow.lib: $(BUILD)/$(VIEW_STAGE).odb flow/views.tcl constraints/rbf_common.sdc
+$(BUILD)/views/rbf_slice.slow.lib: $(BUILD)/$(VIEW_STAGE).odb flow/views.tcl flow/abstract_pins.py constraints/rbf_common.sdc
 	@mkdir -p $(BUILD)/logs
 	VIEW_CORNER=slow $(call PNR_RUN,flow/views.tcl,$(BUILD)/logs/views.slow.log) > /dev/null
 	VIEW_CORNER=typical $(call PNR_RUN,flow/views.tcl,$(BUILD)/logs/views.typical.log) > /dev/null
 	VIEW_CORNER=fast $(call PNR_RUN,flow/views.tcl,$(BUILD)/logs/views.fast.log) > /dev/null
+	$(PYTHON_EXE) flow/abstract_pins.py $(BUILD)/views/rbf_slice.raw.lef $(BUILD)/views/rbf_slice.lef
 $(BUILD)/views/rbf_slice.fast.lib $(BUILD)/views/rbf_slice.typical.lib $(BUILD)/views/rbf_slice.lef: $(BUILD)/views/rbf_slice.slow.lib
 else
 build/rbf_slice/views/rbf_slice.slow.lib: FORCE

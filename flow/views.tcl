@@ -27,11 +27,12 @@ if {[string match 6_* $::env(VIEW_STAGE)]} {
 # the east pins inside the block, and the top's router broke the spacing to
 # them at 6 to 8 pins of every slice. Blocked up to the edge on every layer,
 # the north test pins could only be reached by a via into the block's M6.
-# A hook may add options, such as closing the block's inside.
+# A hook may add options, such as closing the block's inside. The raw
+# abstract then gives each signal pin its own wire (flow/abstract_pins.py).
 if {$corner eq "slow"} {
   set ::abstract_options {}
   run_hook before_abstract
-  write_abstract_lef -bloat_factor 1 {*}$::abstract_options $build/views/$block.lef
+  write_abstract_lef -bloat_factor 1 {*}$::abstract_options $build/views/$block.raw.lef
 }
 
 write_timing_model -library_name ${block}_$corner $build/views/$block.$corner.lib

@@ -1,0 +1,97 @@
+"""Give each signal pin of an abstract the metal of its own that the obstructions repeat."""
+
+import argparse
+import re
+
+
+def rects_by_layer(lines):
+    layer = None
+    for number, line in enumerate(lines):
+        words = line.split()
+        if words[:1] == ["LAYER"]:
+            layer = words[1]
+        elif words[:1] == ["RECT"]:
+            yield number, layer, [float(value) for value in words[1:5]]
+
+
+def overlaps(a, b):
+    return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
+
+
+def contains(outer, inner):
+    return outer[0] <= inner[0] and outer[1] <= inner[1] and inner[2] <= outer[2] and inner[3] <= outer[3]
+
+
+def in_line(pin, shape):
+    same_rows = shape[1] == pin[1] and shape[3] == pin[3]
+    same_columns = shape[0] == pin[0] and shape[2] == pin[2]
+    return (same_rows or same_columns) and overlaps(pin, shape)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("raw_lef")
+    parser.add_argument("lef")
+    args = parser.parse_args()
+
+    text = open(args.raw_lef).read()
+    lines = text.split("\n")
+
+    # Signal pins and the one obstruction section
+    pins = []
+    obstruction = None
+    pin_name = None
+    signal = False
+    for number, line in enumerate(lines):
+        words = line.split()
+        if words[:1] == ["PIN"]:
+            pin_name = words[1]
+            signal = True
+        elif words[:2] == ["USE", "POWER"] or words[:2] == ["USE", "GROUND"]:
+            signal = False
+        elif words[:1] == ["OBS"]:
+            obstruction = number
+        elif words == ["END", str(pin_name)]:
+            pin_name = None
+        elif words[:1] == ["RECT"] and pin_name is not None and signal:
+            pins.append(number)
+    if obstruction is None:
+        raise SystemExit(f"{args.raw_lef}: no OBS section")
+    obstruction_end = next(n for n in range(obstruction, len(lines)) if lines[n].split() == ["END"])
+
+    pin_layer = {}
+    for number in pins:
+        layer = next(lines[n].split()[1] for n in range(number, 0, -1) if lines[n].split()[:1] == ["LAYER"])
+        pin_layer[number] = (layer, [float(value) for value in lines[number].split()[1:5]])
+    shapes = list(rects_by_layer(lines[obstruction:obstruction_end]))
+
+    # An obstruction in line with a signal pin, on its layer, is that pin's
+    # own wire inside the block: a foreign shape to the top's checker, which
+    # then holds the pin's end-of-line keep-out against it. The pin takes the
+    # wire's extent and the obstructions that it then covers are dropped.
+    dropped = set()
+    grown = 0
+    for number, (layer, pin) in pin_layer.items():
+        changed = True
+        while changed:
+            changed = False
+            for index, shape_layer, shape in shapes:
+                if index in dropped or shape_layer != layer or contains(pin, shape):
+                    continue
+                if in_line(pin, shape):
+                    pin = [min(pin[0], shape[0]), min(pin[1], shape[1]), max(pin[2], shape[2]), max(pin[3], shape[3])]
+                    grown += 1
+                    changed = True
+        for index, shape_layer, shape in shapes:
+            if shape_layer == layer and contains(pin, shape):
+                dropped.add(index)
+        indent = re.match(r"\s*", lines[number]).group(0)
+        lines[number] = indent + "RECT  " + " ".join(f"{value:g}" for value in pin) + " ;"
+
+    kept = [line for n, line in enumerate(lines) if n - obstruction not in dropped or not obstruction <= n < obstruction_end]
+    open(args.lef, "w").write("\n".join(kept))
+    print(f"{len(pin_layer)} signal pin shapes, {grown} grown along their own wire, {len(dropped)} obstructions dropped")
+
+
+if __name__ == "__main__":
+    main()
