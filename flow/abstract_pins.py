@@ -22,17 +22,33 @@ def contains(outer, inner):
     return outer[0] <= inner[0] and outer[1] <= inner[1] and inner[2] <= outer[2] and inner[3] <= outer[3]
 
 
-def in_line(pin, shape):
-    same_rows = shape[1] == pin[1] and shape[3] == pin[3]
-    same_columns = shape[0] == pin[0] and shape[2] == pin[2]
-    return (same_rows or same_columns) and overlaps(pin, shape)
+def in_line(pin, shape, horizontal):
+    if horizontal:
+        along = shape[1] == pin[1] and shape[3] == pin[3]
+    else:
+        along = shape[0] == pin[0] and shape[2] == pin[2]
+    return along and overlaps(pin, shape)
+
+
+def directions(tech_lef):
+    found = {}
+    layer = None
+    for line in open(tech_lef):
+        words = line.split()
+        if words[:1] == ["LAYER"] and len(words) == 2:
+            layer = words[1]
+        elif words[:1] == ["DIRECTION"] and layer is not None:
+            found[layer] = words[1] == "HORIZONTAL"
+    return found
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("raw_lef")
     parser.add_argument("lef")
+    parser.add_argument("--tech", required=True, help="technology LEF, for each layer's direction")
     args = parser.parse_args()
+    horizontal = directions(args.tech)
 
     text = open(args.raw_lef).read()
     lines = text.split("\n")
@@ -60,15 +76,23 @@ def main():
     obstruction_end = next(n for n in range(obstruction, len(lines)) if lines[n].split() == ["END"])
 
     pin_layer = {}
+    pin_owner = {}
     for number in pins:
         layer = next(lines[n].split()[1] for n in range(number, 0, -1) if lines[n].split()[:1] == ["LAYER"])
         pin_layer[number] = (layer, [float(value) for value in lines[number].split()[1:5]])
+        pin_owner[number] = next(lines[n].split()[1] for n in range(number, 0, -1) if lines[n].split()[:1] == ["PIN"])
+
+    def foreign(number, layer, shape):
+        return any(other_layer == layer and pin_owner[other] != pin_owner[number] and overlaps(rect, shape)
+                   for other, (other_layer, rect) in pin_layer.items())
     shapes = list(rects_by_layer(lines[obstruction:obstruction_end]))
 
-    # An obstruction in line with a signal pin, on its layer, is that pin's
-    # own wire inside the block: a foreign shape to the top's checker, which
-    # then holds the pin's end-of-line keep-out against it. The pin takes the
-    # wire's extent and the obstructions that it then covers are dropped.
+    # An obstruction in line with a signal pin, along its layer's direction,
+    # is that pin's own wire inside the block: a foreign shape to the top's
+    # checker, which then holds the pin's end-of-line keep-out against it.
+    # The pin takes the wire's extent and the obstructions that it then
+    # covers are dropped. The abstract merges nearby shapes, so a piece that
+    # also reaches another pin is left as it is.
     dropped = set()
     grown = 0
     for number, (layer, pin) in pin_layer.items():
@@ -78,7 +102,7 @@ def main():
             for index, shape_layer, shape in shapes:
                 if index in dropped or shape_layer != layer or contains(pin, shape):
                     continue
-                if in_line(pin, shape):
+                if in_line(pin, shape, horizontal[layer]) and not foreign(number, layer, shape):
                     pin = [min(pin[0], shape[0]), min(pin[1], shape[1]), max(pin[2], shape[2]), max(pin[3], shape[3])]
                     grown += 1
                     changed = True
@@ -87,6 +111,13 @@ def main():
                 dropped.add(index)
         indent = re.match(r"\s*", lines[number]).group(0)
         lines[number] = indent + "RECT  " + " ".join(f"{value:g}" for value in pin) + " ;"
+
+    grown_pins = {number: (layer, [float(value) for value in lines[number].split()[1:5]])
+                  for number, (layer, _) in pin_layer.items()}
+    for number, (layer, rect) in grown_pins.items():
+        for other, (other_layer, other_rect) in grown_pins.items():
+            if other_layer == layer and pin_owner[other] != pin_owner[number] and overlaps(rect, other_rect):
+                raise SystemExit(f"pins {pin_owner[number]} and {pin_owner[other]} overlap on {layer}")
 
     kept = [line for n, line in enumerate(lines) if n - obstruction not in dropped or not obstruction <= n < obstruction_end]
     open(args.lef, "w").write("\n".join(kept))
