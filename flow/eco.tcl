@@ -25,8 +25,8 @@ global_route -start_incremental
 # lower slews than extraction does (a hold buffer's input at 357 ps against a
 # limit of 320), so a margin is kept on them.
 repair_design -slew_margin $eco_slew_margin
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/6_eco_congestion.rpt
 detailed_route -output_drc $build/reports/6_eco_drc.rpt -verbose 0

@@ -236,6 +236,7 @@ set route_adjustment 0.25
 
 # ECO: share of each slew limit kept in hand
 set eco_slew_margin 15
+set eco_setup_margin 0
 
 # Fill
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
