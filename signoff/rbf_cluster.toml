@@ -1,6 +1,8 @@
 # RBF cluster top level: sign-off configuration
 include = ["signoff/rbf_cluster.limits.toml", "signoff/rbf_cluster.power.toml"]
 design = "design.json"
+# The routing check alone ran past three hours on the cluster
+patience = 3
 
 [files]
 synth = "build/rbf_cluster/synth/rbf_cluster.v"
