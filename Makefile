@@ -252,7 +252,7 @@ CLUSTER_CHECKS_STAGE ?= $(CHECKS_STAGE)
 CHECKS_THREADS ?= 4
 CHECKS_TIMEOUT ?= 1800
 CHECKS_OUT := build/checks
-CHECKS := flat-timing clock-skew partition-outline slice-channels vt-share
+CHECKS := flat-timing clock-skew partition-outline slice-channels vt-share ir-drop
 SLICE_DEF = build/rbf_slice/$(SLICE_CHECKS_STAGE).def
 CLUSTER_DEF = build/rbf_cluster/$(CLUSTER_CHECKS_STAGE).def
 SLICE_CHECK_LEFS = $(TECH_LEF) $(STD_LEF_FILES) $(MACRO_LEF_FILES)
@@ -306,11 +306,52 @@ slice-channels:
 vt-share:
 	python3 checks/vt_share.py $(SLICE_DEF) $(CLUSTER_DEF)
 
-# Each check must find one fault planted in a copy of its real input
-checks-negative: $(CHECKS_OUT)/flat.slow.txt
+# Static IR drop at 1.25 times the virus power. The bench's virus run gives
+# the activity of every register and SRAM port, the slice's session the
+# power of each slice at its own activity and the drop inside the slice that
+# draws most, and the cluster's session the drop from the bumps with every
+# slice at its power.
+IR_POWER_SCALE ?= 1.25
+IR_SOURCES ?= build/rbf_cluster/power_sources.toml
+IR_OUT ?= $(CHECKS_OUT)
+IR_ACTIVITY := $(CHECKS_OUT)/virus.tsv
+ACTIVITY_OUT := build/activity
+ACTIVITY_INPUTS = $(COMMON_RTL) $(SLICE_RTL) $(TOP_RTL) $(wildcard rtl/models/*.sv) $(wildcard tb/*.sv tb/models/*.sv) tools/virus_activity.sh
+IR_INPUTS = $(foreach level,rbf_slice:$(SLICE_CHECKS_STAGE) rbf_cluster:$(CLUSTER_CHECKS_STAGE),$(foreach file,odb spef,build/$(subst :,/,$(level)).$(file))) \
+  $(IR_SOURCES) $(IR_ACTIVITY) build/rbf_slice/views/rbf_slice.typical.lib checks/ir_drop.tcl constraints/rbf_slice.func.sdc constraints/rbf_cluster.func.sdc constraints/rbf_common.sdc tools/tools.mk
+export IR_POWER_SCALE IR_SOURCES IR_OUT IR_ACTIVITY
+
+$(CHECKS_OUT)/activity.sha: FORCE
+	$(call stamp,$@,$(ACTIVITY_INPUTS) checks/virus_activity.py,)
+
+$(IR_ACTIVITY): $(CHECKS_OUT)/activity.sha
+	timeout $(CHECKS_TIMEOUT) tools/virus_activity.sh $(ACTIVITY_OUT)
+	python3 checks/virus_activity.py $(ACTIVITY_OUT)/virus.saif $(ACTIVITY_OUT)/window.txt $@
+
+$(CHECKS_OUT)/ir.sha: $(IR_ACTIVITY) FORCE
+	$(call stamp,$@,$(IR_INPUTS),$(IR_POWER_SCALE))
+
+$(IR_OUT)/ir.cluster.txt: THREADS := $(CHECKS_THREADS)
+$(IR_OUT)/ir.cluster.txt: $(CHECKS_OUT)/ir.sha
+	@mkdir -p $(IR_OUT)
+	IR_LEVEL=slice timeout $(CHECKS_TIMEOUT) $(call PNR_RUN,checks/ir_drop.tcl,$(IR_OUT)/ir.slice.log) > /dev/null
+	IR_LEVEL=cluster timeout $(CHECKS_TIMEOUT) $(call PNR_RUN,checks/ir_drop.tcl,$(IR_OUT)/ir.cluster.log) > /dev/null
+$(IR_OUT)/ir.slice.txt: $(IR_OUT)/ir.cluster.txt
+
+ir-drop: $(IR_OUT)/ir.cluster.txt
+	python3 checks/ir_drop.py $(IR_OUT)/ir.slice.txt $(IR_OUT)/ir.cluster.txt
+
+# Each check must find one fault planted in a copy of its real input. The IR
+# check's cluster session runs again with the VDD bumps cut to the one at the
+# south-west corner.
+IR_NEGATIVE := $(CHECKS_OUT)/negative/ir
+checks-negative: THREADS := $(CHECKS_THREADS)
+checks-negative: $(CHECKS_OUT)/flat.slow.txt $(IR_OUT)/ir.cluster.txt
 	python3 checks/negative.py $(CHECKS_OUT)/negative --flat $(CHECKS_OUT) \
 	  --slice-def $(SLICE_DEF) --cluster-def $(CLUSTER_DEF) \
-	  --slice-lef $(SLICE_CHECK_LEFS) --cluster-lef $(CLUSTER_CHECK_LEFS)
+	  --slice-lef $(SLICE_CHECK_LEFS) --cluster-lef $(CLUSTER_CHECK_LEFS) \
+	  --power-sources $(IR_SOURCES) --ir $(IR_OUT) --ir-negative $(IR_NEGATIVE) \
+	  --ir-session "IR_LEVEL=cluster IR_OUT=$(IR_NEGATIVE) IR_SOURCES=$(IR_NEGATIVE)/power_sources.toml timeout $(CHECKS_TIMEOUT) $(call PNR_RUN,checks/ir_drop.tcl,$(IR_NEGATIVE)/ir.cluster.log)"
 
 # Whole sign-off: both levels built to GDS (the top's build takes the slice's
 # database and views first), the slice, the cluster, then our own checks
