@@ -37,6 +37,12 @@ def make_inputs(args, out):
          r"^(\s*- u_slice_7 rbf_slice\b[^;]*?\+ (?:PLACED|FIXED|FIRM) \( -?\d+ )(-?\d+)",
          lambda match: f"{match.group(1)}{int(match.group(2)) + 10000}")
 
+    # VDD is fed by the west column of bumps alone, 250 um from the spine
+    edit(args.power_sources, f"{args.ir_negative}/power_sources.toml", r"^sources\.VDD = .*$",
+         lambda match: "sources.VDD = [" + ", ".join(
+             point for point in re.findall(r'\["M9", [0-9.]+, [0-9.]+\]', match.group(0))
+             if float(point.split(", ")[1]) < 50.0) + "]")
+
     # Every RVT cell of the slice is SLVT
     text = open(args.slice_def).read()
     start = text.index("\nCOMPONENTS ")
@@ -53,14 +59,25 @@ def main():
     parser.add_argument("--cluster-def", required=True)
     parser.add_argument("--slice-lef", nargs="+", required=True)
     parser.add_argument("--cluster-lef", nargs="+", required=True)
+    parser.add_argument("--power-sources", required=True, help="the bumps' feed points")
+    parser.add_argument("--ir", required=True, help="folder of the IR sessions")
+    parser.add_argument("--ir-negative", required=True, help="folder of the IR session on the cut bumps")
+    parser.add_argument("--ir-session", required=True, help="command that runs that session")
     args = parser.parse_args()
     out = args.out
     os.makedirs(out, exist_ok=True)
+    os.makedirs(args.ir_negative, exist_ok=True)
     try:
         make_inputs(args, out)
     except (OSError, ValueError) as error:
         print(f"ERROR cannot make the bad inputs: {error}")
         return 2
+
+    # The cluster's IR session runs again on the cut bumps; a crash leaves no
+    # summary, which the check then cannot read and so does not count as caught
+    if os.path.exists(f"{args.ir_negative}/ir.cluster.txt"):
+        os.remove(f"{args.ir_negative}/ir.cluster.txt")
+    subprocess.run(args.ir_session, shell=True)
 
     runs = [
         ("flat_timing", [f"{out}/flat.slow.txt", f"{args.flat}/flat.fast.txt"],
@@ -73,6 +90,8 @@ def main():
          "FAIL channel between u_slice_6 and u_slice_7"),
         ("vt_share", [f"{out}/slice_slvt.def", args.cluster_def],
          "FAIL slice: SLVT"),
+        ("ir_drop", [f"{args.ir}/ir.slice.txt", f"{args.ir_negative}/ir.cluster.txt"],
+         "FAIL VDD"),
     ]
     missed = 0
     for name, arguments, expected in runs:
