@@ -317,8 +317,9 @@ IR_OUT ?= $(CHECKS_OUT)
 IR_ACTIVITY := $(CHECKS_OUT)/virus.tsv
 ACTIVITY_OUT := build/activity
 ACTIVITY_INPUTS = $(COMMON_RTL) $(SLICE_RTL) $(TOP_RTL) $(wildcard rtl/models/*.sv) $(wildcard tb/*.sv tb/models/*.sv) tools/virus_activity.sh
-IR_INPUTS = $(foreach level,rbf_slice:$(SLICE_CHECKS_STAGE) rbf_cluster:$(CLUSTER_CHECKS_STAGE),$(foreach file,odb spef,build/$(subst :,/,$(level)).$(file))) \
-  $(IR_SOURCES) $(IR_ACTIVITY) build/rbf_slice/views/rbf_slice.typical.lib checks/ir_drop.tcl constraints/rbf_slice.func.sdc constraints/rbf_cluster.func.sdc constraints/rbf_common.sdc tools/tools.mk
+IR_INPUTS = $(foreach file,odb spef,build/rbf_slice/$(SLICE_CHECKS_STAGE).$(file) build/rbf_cluster/$(CLUSTER_CHECKS_STAGE).$(file)) \
+  $(IR_SOURCES) $(IR_ACTIVITY) build/rbf_slice/views/rbf_slice.typical.lib signoff/rbf_slice.limits.toml checks/ir_drop.tcl \
+  constraints/rbf_slice.func.sdc constraints/rbf_cluster.func.sdc constraints/rbf_common.sdc tools/tools.mk
 export IR_POWER_SCALE IR_SOURCES IR_OUT IR_ACTIVITY
 
 $(CHECKS_OUT)/activity.sha: FORCE
@@ -342,8 +343,8 @@ ir-drop: $(IR_OUT)/ir.cluster.txt
 	python3 checks/ir_drop.py $(IR_OUT)/ir.slice.txt $(IR_OUT)/ir.cluster.txt
 
 # Each check must find one fault planted in a copy of its real input. The IR
-# check's cluster session runs again with the VDD bumps cut to the one at the
-# south-west corner.
+# check's cluster session runs again with VDD fed by the west column of bumps
+# alone.
 IR_NEGATIVE := $(CHECKS_OUT)/negative/ir
 checks-negative: THREADS := $(CHECKS_THREADS)
 checks-negative: $(CHECKS_OUT)/flat.slow.txt $(IR_OUT)/ir.cluster.txt
@@ -351,7 +352,7 @@ checks-negative: $(CHECKS_OUT)/flat.slow.txt $(IR_OUT)/ir.cluster.txt
 	  --slice-def $(SLICE_DEF) --cluster-def $(CLUSTER_DEF) \
 	  --slice-lef $(SLICE_CHECK_LEFS) --cluster-lef $(CLUSTER_CHECK_LEFS) \
 	  --power-sources $(IR_SOURCES) --ir $(IR_OUT) --ir-negative $(IR_NEGATIVE) \
-	  --ir-session "IR_LEVEL=cluster IR_OUT=$(IR_NEGATIVE) IR_SOURCES=$(IR_NEGATIVE)/power_sources.toml timeout $(CHECKS_TIMEOUT) $(call PNR_RUN,checks/ir_drop.tcl,$(IR_NEGATIVE)/ir.cluster.log)"
+	  --ir-session "IR_LEVEL=cluster IR_OUT=$(IR_NEGATIVE) IR_SOURCES=$(IR_NEGATIVE)/power_sources.toml timeout $(CHECKS_TIMEOUT) $(call PNR_RUN,checks/ir_drop.tcl,$(IR_NEGATIVE)/ir.cluster.log) > /dev/null"
 
 # Whole sign-off: both levels built to GDS (the top's build takes the slice's
 # database and views first), the slice, the cluster, then our own checks

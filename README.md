@@ -42,14 +42,16 @@ decided something; the figures below name their run.
 | Skew across the cluster | 120 ps | 95.7 ps at SS, 61.9 ps at FF | own check `clock-skew` on the cluster of `578c2f2` |
 | Port registers within 37 ps of the mean arrival | every corner | slice: 13 ps; cluster: 317 of 11,656 outside at SS (worst 42.8 ps), all inside at FF | slice whole sign-off (clocks); own check `clock-skew` (fails at SS) |
 | SLVT share of cells | at most 32% | cluster 7.2% (slices and top together) | own check `vt-share` on `578c2f2` |
-| Static IR at 1.25 x virus power | at most 3% a rail | slice 0.22% at virus power against its 0.5% share; cluster 0.89% (VDD) and 0.77% (VSS) against 1.9%, without the slices' current, so not yet a measure of the target | slice whole sign-off (ir); cluster whole sign-off (ir), [runs/cluster-signoff.rst](runs/cluster-signoff.rst) |
+| Static IR at 1.25 x virus power | at most 3% a rail | VDD 1.98% and VSS 1.74% of 0.63 V (12.5 and 11.0 mV, of which 2.3 and 2.5 mV inside the slice), on our own power estimate from the virus run's activity; sign-off at the virus power: slice 0.22% against its 0.5% share, cluster 0.89% (VDD) and 0.77% (VSS) against 1.9% without the slices' current | own check `ir-drop` on the cluster of `578c2f2`; slice and cluster whole sign-off (ir), [runs/cluster-signoff.rst](runs/cluster-signoff.rst) |
 | Power on the virus run | reported | slice 78.2 mW (TT); top's own cells 37.5 mW | slice and cluster whole sign-off (power) |
 
 The IR limit is shared as the plan derives it: 3% at 1.25 times the virus
 power is 2.4% at the virus power, 0.5% inside a slice and 1.9% from the bumps
 to the slice pins. Static drop scales with current, so the sign-off's check
-at the virus power against these shares holds the 1.25 x target. No own
-script measures the drop at 1.25 times the virus power yet.
+at the virus power against these shares holds the 1.25 x target. The own
+check `ir-drop` measures the drop at 1.25 times the virus power directly,
+with every slice drawing its own power through the top's grid
+([checks/README.rst](checks/README.rst)).
 
 ## What is closed and what is open
 
@@ -70,7 +72,7 @@ Open (listed in `signoff/pending`; the project's own checks under keys without a
 - The sign-off's router check on the cluster: on its first tile size it found 9,716 end-of-line keep-out markers where the top's wires meet the slices' pins and about 240 on the spine's wires; the whole run was stopped before its passes on other tile sizes ended.
 - Routed slice utilization 65.7% against 63% plus or minus two points.
 - A whole sign-off run of the cluster takes about two and a half hours here, most of it DRC over 744 windows and the timing audits, so CI holds the cluster to its own routed reports instead (`tests/routed_gate.py`).
-- IR drop of the cluster with the slices' current: the cluster's runs took the slices' power from their views, which carry none; the configuration now gives each slice its own run's 78.2 mW, not yet run. An own script for IR drop at 1.25 times the virus power.
+- IR drop of the cluster with the slices' current: the cluster's runs took the slices' power from their views, which carry none; the configuration now gives each slice its own run's 78.2 mW, not yet run. The own check `ir-drop` carries each slice's current and reads 1.98% on VDD against 3%.
 
 ## Using the repository
 
@@ -94,7 +96,8 @@ Other targets: `make synth|floorplan|pdn|place|cts|groute|route|eco|final BLOCK=
 `make model` (the protocol models, outside CI), `tests/bench.sh [RUN...]`,
 `tests/lane_rate.sh`, `tests/four_state.sh xcheck`, `make scan-shift BLOCK=...`,
 `make equivalence BLOCK=...`, `make routed-gate BLOCK=...`, `make checks` (the
-project's own checks of flat timing, skew, outline, channels and SLVT share)
+project's own checks of flat timing, skew, outline, channels, SLVT share and
+IR drop at 1.25 times the virus power)
 and `make signoff` (both levels built to GDS, the sign-off command on each,
 then those checks).
 
