@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Switching activity of the bench's virus run: Verilator with SAIF tracing
+# Switching activity of the bench's virus run, built with SAIF tracing
 # Usage: tools/virus_activity.sh OUT_DIR  (writes OUT_DIR/virus.saif and OUT_DIR/window.txt)
 set -eu
 cd "$(dirname "$0")/.."
@@ -8,7 +8,7 @@ jobs=${ACTIVITY_BUILD_JOBS:-2}
 period=${PERIOD_NS:-0.74074}
 mkdir -p "$out"
 
-verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+tools/verilate.sh --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
   --trace-saif --trace-underscore --trace-max-array 1024 \
   --top-module rbf_cluster_tb --Mdir "$out/obj" -o bench -j "$jobs" \

@@ -1,0 +1,3 @@
+#!/bin/sh
+# Build a simulation with Verilator's options: verilate.sh VERILATOR_OPTIONS...
+exec poppy verilate "$@"
