@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Build the cluster testbench in Verilator and run it, one run per line of tests/bench_runs.txt.
+# Build the cluster testbench and run it, one run per line of tests/bench_runs.txt.
 # Usage: tests/bench.sh [TEST...]
 # Environment: BENCH_BUILD (build folder), RBF_LANES (lanes define), BENCH_PLUSARGS, BENCH_JOBS (runs at
 # a time), BENCH_BUILD_JOBS (compile threads), PERIOD_NS.
@@ -17,7 +17,7 @@ fi
 
 mkdir -p "$build"
 start=$(date +%s%N)
-verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+tools/verilate.sh --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
   --top-module rbf_cluster_tb --Mdir "$build/obj" -o bench -j "$build_jobs" \
   -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" "${defines[@]}" \
@@ -40,11 +40,12 @@ if [ $# -gt 0 ]; then
   done
   runs=("${selected[@]}")
 fi
-rm -f "$build"/run.*.log
+rm -f "$build"/run.*.log "$build"/time.*.txt
 for run in "${runs[@]}"; do
   name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
   # shellcheck disable=SC2086
-  "$build/obj/bench" +verilator+seed+1 $run ${BENCH_PLUSARGS:-} "+period_ns=$period" > "$build/run.$name.log" 2>&1 &
+  /usr/bin/time -f "cpu %U s" -o "$build/time.$name.txt" \
+    "$build/obj/bench" +verilator+seed+1 $run ${BENCH_PLUSARGS:-} "+period_ns=$period" > "$build/run.$name.log" 2>&1 &
   while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
     wait -n
   done

@@ -28,7 +28,8 @@ def main():
     for log in sorted(sys.argv[1:]):
         text = Path(log).read_text(errors="replace")
         name = Path(log).name[len("run."):-len(".log")]
-        seconds = re.search(r"^- Verilator: cpu ([\d.]+) s", text, re.M)
+        timing = Path(log).with_name(f"time.{name}.txt")
+        seconds = re.search(r"^cpu ([\d.]+) s", timing.read_text()) if timing.exists() else None
         cpu = float(seconds[1]) if seconds else 0.0
         total += cpu
         figures = " ".join(f"{m[0]}={m[1]}" for m in re.findall(r"^FIGURE (\w+) (\S+)", text, re.M))

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Scan shift through every chain of a level's stitched netlist, in Verilator with the kit's cell models.
+# Scan shift through every chain of a level's stitched netlist, built with the kit's cell models.
 # Usage: tests/scan_shift.sh rbf_slice|rbf_cluster [--netlist FILE] [--chains FILE] [--slice-chains FILE]
 # Environment: SCAN_STAGE (stage whose netlist is shifted, default 4_place), SCAN_OUT (work folder),
 # SCAN_BUILD_JOBS.
@@ -83,7 +83,7 @@ for file in "$cells"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_*.v "$cells"/empty.v;
 done
 
 # Sequential cells get plain models of our own. The kit's table-based models
-# let Verilator take a flop behind a clock gate after its neighbours on the
+# let the simulator take a flop behind a clock gate after its neighbours on the
 # ungated clock had already moved, which shifts two places in one edge.
 sequential=$out/cells/sequential.v
 : > "$sequential"
@@ -108,7 +108,7 @@ for file in "${sources[@]}" tests/scan_shift_tb.sv; do
   [ "$out/obj/shift" -nt "$file" ] || built=0
 done
 if [ $built -eq 0 ]; then
-  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+  tools/verilate.sh --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
     -Wno-PINMISSING -Wno-SPECIFYIGN -Wno-MULTIDRIVEN --x-initial unique --x-assign unique \
     --top-module scan_shift_tb --Mdir "$out/obj" -o shift -j "${SCAN_BUILD_JOBS:-4}" \
     -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
