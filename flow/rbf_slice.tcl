@@ -3,6 +3,12 @@
 set site asap7sc7p5t
 set target_utilization 0.63
 set aspect 1.5
+# The target holds for the routed slice. Its cells grew by 10.7% from the
+# floorplan's estimate to the filled block (7,469 to 8,269 um2 at ed9fe43),
+# with the clock tree, repair and hold cells. The core is sized for 9% of
+# that growth, which puts the routed block near 63.5% and keeps the placed
+# one above 61%.
+set routed_growth 1.09
 
 # Pin channels between mirrored macro pairs, and the channel east of the tag
 # arrays, whose pins face east
@@ -42,7 +48,7 @@ proc block_core_size {} {
   set width [expr {sqrt(($std_area + $macro_area) / $::target_utilization * $::aspect)}]
   set taps [expr {($width / $::aspect / $tap_height) * (2 + $width / 25.0)}]
   set std_area [expr {$std_area + $taps * $tap_width * $tap_height}]
-  set area [expr {($std_area + $macro_area) / $::target_utilization}]
+  set area [expr {($std_area * $::routed_growth + $macro_area) / $::target_utilization}]
   set width [expr {max(sqrt($area * $::aspect), $row_width)}]
   set height [expr {$width / $::aspect}]
   puts [format "floorplan: cells %.0f um2 with scan and taps, macros %.0f um2, macro row %.2f um" \
