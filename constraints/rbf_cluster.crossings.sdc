@@ -3,6 +3,10 @@
 # Resets
 # rst_n and reg_rst_n are asynchronous and reach only reset synchronizers, so each gets a bound of one clk period instead of a budget.
 set_max_delay -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}] $clk_period
+# The core reset's bound ends at each slice's synchronizer, which the top sees
+# only as the slice pin. The slice takes about 150 ps from its pin at SS, so
+# the top keeps 500 ps of the period for the way to the pin.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_slice_*/rst_n] 500
 # No hold check on the asynchronous resets: the synchronizers release them.
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
