@@ -58,7 +58,25 @@ c7eebc4  cluster  eco        -181.3  -3,012    +9.7   n/a       0    10,205 (69.
 578c2f2  cluster  groute     -32.4   -8,333    +0.9   70        n/a  10,437 (69.2%)
 578c2f2  cluster  route      -26.9   -8,625    +8.0   n/a       0    10,437 (69.2%)
 578c2f2  cluster  eco        -11.6   -49       +9.7   n/a       0    10,575 (69.3%)
+685b047  slice    synth      n/a     n/a       n/a    n/a       n/a  35,857 cells
+685b047  slice    floorplan  -322.0  -294,148  -7.1   n/a       n/a  7,442 (61.0%)
+685b047  slice    place      +46.9   0         +19.9  n/a       n/a  7,910 (62.5%)
+685b047  slice    cts        +1.4    0         +7.1   n/a       n/a  8,209 (63.4%)
+685b047  slice    groute     +10.4   0         +10.4  4         n/a  8,318 (63.8%)
+685b047  slice    route      +12.3   0         +9.3   n/a       0    8,318 (63.8%)
+685b047  slice    eco        +12.3   0         +10.5  n/a       0    8,336 (63.8%)
+685b047  cluster  synth      n/a     n/a       n/a    n/a       n/a  30,260 cells
+685b047  cluster  place      -6.3    -6        +22.8  n/a       n/a  8,798 (69.1%)
+685b047  cluster  cts        -41.4   -333      +6.2   n/a       n/a  9,733 (69.4%)
+685b047  cluster  groute     -59.8   -29,400   +0.8   35        n/a  10,946 (69.7%)
+685b047  cluster  route      -53.5   -17,486   +7.4   n/a       0    10,946 (69.7%)
+685b047  cluster  eco        +6.2    0         +8.2   n/a       0    11,251 (69.8%)
 =======  =======  =========  ======  ========  =====  ========  ===  ===============
+
+The rows of commit 685b047 come from one ``make BLOCK=rbf_cluster gds`` run,
+which built the slice first. The slice's core is sized for its routed cells
+from this commit on (``slice-closure.rst``), and the cluster's ECO keeps
+15 ps of setup in hand (``cluster-signoff.rst``).
 
 The rows of commit 578c2f2 come from one ``make BLOCK=rbf_cluster final``
 run. Its slice is the one that passed the whole sign-off at ed9fe43

@@ -91,3 +91,33 @@ run 7 (27 minutes, about 30 GB) had passed 22 checks, among them lvs, drc,
 equiv, rtl, clocks (port register skew 14.8 ps against 37 ps) and coverage.
 These runs used the slice RTL before the record queue; the run table has the
 same flow on the current RTL.
+
+Core sized for the routed cells (685b047)
+-----------------------------------------
+
+The floorplan sized the core at 63% of the cells that synthesis and scan
+give, with the taps. Routed and filled, the slice of ed9fe43 then read 65.7%
+in the own check ``partition-outline``, above its band of 61 to 65%:
+
+.. code-block:: text
+
+   FAIL utilization 65.7% within 61-65% (cells 8269 um2, macros 11938 um2, core 30755 um2)
+
+The cells had grown 10.7% from the floorplan's figure (7,469 um2) to the
+filled block, from the clock tree, repair and hold cells. The core is now
+sized for 9% of that growth (``routed_growth`` in ``flow/rbf_slice.tcl``),
+which keeps the floorplan check's figure at placement inside its band as well.
+
+===============================  ================  ================
+Figure                           ed9fe43           685b047
+===============================  ================  ================
+Outline                          214.92 x 143.10   218.65 x 145.26
+Utilization at the floorplan     63.0%             61.0%
+Utilization routed and filled    65.7%             63.8%
+Setup / hold after the ECO (ps)  +23.8 / +10.2     +12.3 / +10.5
+===============================  ================  ================
+
+The floorplan check reads 61.0% against its lower bound of 61%, so the
+floorplan figure has no room left on that side. The cluster grows with the
+slice: its core is 302.94 x 1255.50 um, and the bump map was written again
+(``make BLOCK=rbf_cluster power-sources``).
