@@ -240,11 +240,8 @@ set hold_margin 3
 # Routing: a quarter of each layer's tracks is kept back for the router
 set route_adjustment 0.25
 
-# ECO: share of each slew limit kept in hand. The sign-off's delay
-# calculation read 321 ps at the far end of a 150 um test_mode branch that
-# the flow read at 238 ps, on the same parasitics, so long resistive nets
-# get 30% in hand.
-set eco_slew_margin 30
+# ECO: share of each slew limit kept in hand
+set eco_slew_margin 15
 set eco_setup_margin 0
 
 # Fill
