@@ -106,6 +106,57 @@ extraction read -1.4 ps on this database, against -12.7 ps here, so the
 freed scan nets cost the crossbar's idle flag more than the flow saw. The
 crossing and slew rows left ``signoff/pending``.
 
+Router check markers at the slice pins
+--------------------------------------
+
+The router's checker, which the routing check runs on the top with the
+slices as abstracts, flagged points at the ends of the slices' pins:
+
+.. code-block:: text
+
+   violation type: Lef58EolKeepOut
+           srcs: net:_15515_ inst:u_slice_0
+           bbox = (20.3880, 96.9120) - (20.3880, 96.9120) on Layer M4
+
+The abstract listed each pin's metal a second time as an obstruction, and
+where the slice's own wire left the pin in line with it, the obstruction ran
+on past the pin's end. The checker takes an obstruction for a foreign shape
+and held the end-of-line keep-out of the pin's end against it. With the
+checker run on small windows of the routed cluster of 578c2f2, an abstract
+without those obstructions had no marker left at sample pins on the west,
+east and north edges (10, 12 and 8 before).
+
+``flow/abstract_pins.py`` now rewrites the raw abstract: a signal pin grows
+along its layer's direction over the obstructions in line with it, and the
+obstructions that it then covers are dropped. The abstract merges nearby
+shapes, so the first version grew the clock pin over an obstruction that also
+covered ``flush_data[59]``, and the route stage's extraction stopped on 16
+nets that touched another net's metal (RCX-0577). A piece that reaches
+another pin is now left alone, and two pins that overlap stop the script.
+
+Setup margin in the ECO
+-----------------------
+
+The partial run of 71fb420 read -12.7 ps where the flow read -1.4 ps. Its
+parasitics hold about 6% less capacitance on the same nets, and 10% less on
+the clock nets, so the clock arrivals move unevenly; 723 of the 744 failing
+endpoints were fill inputs, 8 ps worse than in the flow. The cluster's ECO now
+keeps 15 ps of setup in hand (``eco_setup_margin``), in setup repair and as
+the floor of hold repair. On the cluster of c66d00d the flow's ECO then ended
+at +10.9 ps (TNS 0) instead of -1.1 ps, with hold +4.2 ps and no router
+violation.
+
+Reset bound at the slice pins
+-----------------------------
+
+The project's flat timing check on that cluster read -291.7 ps from
+``rst_n`` to slice 0's reset synchronizer against its bound of one clk
+period. The top's constraints end that bound at the synchronizer, which the
+top sees only as a slice pin with no check, so the top's flow strung 19
+small buffers along the 600 um net. The cluster's constraints now keep 500 ps
+of the period for the way to each slice pin, and the flat check on 685b047
+reads -2.0 ps on its worst path (an output and four fill inputs).
+
 What the project's own checks read
 ----------------------------------
 
