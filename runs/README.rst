@@ -115,6 +115,8 @@ Record                      Decision
 `cluster-signoff.rst`_      First whole sign-off of the cluster; setup -6.9 ps, two slew pins
                             and crossing entries open
 `rtl-freeze.rst`_           RTL frozen at 1ab5611; coverage and mutants at the freeze
+`cluster-trials.rst`_       Five trials on 2893aa6, none kept: the top's slack moves over 50 ps
+                            without touching its failing paths, slice-to-spine paths need a stage
 ==========================  ==================================================================
 
 .. _bench-rate.rst: bench-rate.rst
@@ -128,16 +130,17 @@ Record                      Decision
 .. _cluster-route.rst: cluster-route.rst
 .. _cluster-signoff.rst: cluster-signoff.rst
 .. _rtl-freeze.rst: rtl-freeze.rst
+.. _cluster-trials.rst: cluster-trials.rst
 
 Pictures
 --------
 
 ``rbf_slice.4_place.png`` is drawn from the placed DEF of the 9035d74 run by
 ``make image BLOCK=rbf_slice IMAGE_WIDTH=600``, which runs ``flow/image.tcl``.
-``rbf_cluster.4_place.png`` is the placed cluster of the 578c2f2 run
+``rbf_cluster.4_place.png`` is the placed cluster of the 685b047 run
 (``IMAGE_WIDTH=400``): the band of ingress and input registers beside each
 slice, and the crossbar at mid-height.
-``rbf_slice.6_final.png`` is the routed and filled slice of the c7eebc4 run
+``rbf_slice.6_final.png`` is the routed and filled slice of the 685b047 run
 (``IMAGE_STAGE=6_final``); the filled cluster shows only fill at this size.
 
 Sign-off excerpts

@@ -121,3 +121,44 @@ The floorplan check reads 61.0% against its lower bound of 61%, so the
 floorplan figure has no room left on that side. The cluster grows with the
 slice: its core is 302.94 x 1255.50 um, and the bump map was written again
 (``make BLOCK=rbf_cluster power-sources``).
+
+Whole sign-off of 2893aa6
+-------------------------
+
+``signoff run signoff/rbf_slice.toml --record -j 8`` on a clean clone of
+2893aa6, whose flow is that of 685b047, built by its own ``make ci`` and
+``make BLOCK=rbf_cluster gds``. It took 46 minutes beside other runs and
+ended in SIGNOFF OPEN: 26 checks pass and electrical is open, as listed in
+``signoff/pending``. The verdict lines are in ``signoff-rbf_slice.txt``.
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 13 items passed, 492 s
+           fail slew/func/SS: 1 pins over; worst g_array[0].u_array.u_capture_gate.u_icg/SE 0.3208 ns (at most 0.32)
+           fail slew/shift/SS: 1 pins over; worst g_array[0].u_array.u_capture_gate.u_icg/SE 0.3208 ns (at most 0.32)
+
+==========================  =======================================
+Figure                      2893aa6
+==========================  =======================================
+Setup / hold (ps)           +18.8 (func, SS) / +10.2 (func, FF)
+Cells (synthesis / placed)  35,847 / 45,058
+Utilization                 63.8%
+Power on the virus run      78.4 mW (TT), 64.2 mW of it in the macros
+IR drop                     2.39 mV, 0.34% of 0.63 V (share 0.5%)
+Coverage                    100% of lines, 99.3% of branches
+Mutants                     26 of 30, and 18 of 20 in control logic
+Clock skew / port skew      39.9 ps / 17.6 ps
+==========================  =======================================
+
+The slew miss is on net ``net5278``, which ``rebuffer5278`` (BUFx3) drives
+from the north-east of the logic band to seven clock-gate enables, the
+farthest about 200 um away at the first color capture gate. The two
+extractions of this net nearly agree (30.2 fF of wire and 6.0 kOhm in the
+sign-off's, 32.6 fF and 6.0 kOhm in the flow's). The flow's timer reads
+238 ps at that pin, and the sign-off's timer reads 320.8 ps, 35% more. The
+ECO's 15% margin repairs a pin only above 272 ps by the flow's reading, so
+it left this one alone.
+
+A 30% margin on the slice's nets longer than 100 um clears the miss with
+one buffer, but the cluster built on the new views came out 8.6 ps worse
+(``cluster-trials.rst``, trial A), so the flow keeps 15% for now.
