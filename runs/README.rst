@@ -76,7 +76,10 @@ c7eebc4  cluster  eco        -181.3  -3,012    +9.7   n/a       0    10,205 (69.
 The rows of commit 685b047 come from one ``make BLOCK=rbf_cluster gds`` run,
 which built the slice first. The slice's core is sized for its routed cells
 from this commit on (``slice-closure.rst``), and the cluster's ECO keeps
-15 ps of setup in hand (``cluster-signoff.rst``).
+15 ps of setup in hand (``cluster-signoff.rst``). A clean-clone ``make ci``
+of 2893aa6, whose flow is that of 685b047, gave the same figures at every
+stage (cluster ECO +6.19 / +8.20 ps, slice ECO +12.27 / +10.45 ps), and the
+sign-off runs of 2893aa6 used its build.
 
 The rows of commit 578c2f2 come from one ``make BLOCK=rbf_cluster final``
 run. Its slice is the one that passed the whole sign-off at ed9fe43
@@ -147,7 +150,10 @@ Sign-off excerpts
 -----------------
 
 ``signoff-rbf_slice.txt`` holds the verdict lines of the slice's whole
-sign-off run at ed9fe43 (SIGNOFF PASS), and ``signoff-rbf_cluster.txt``
-those of the cluster's whole run at 578c2f2. ``signoff.csv`` is written by
-that command's ``--record`` option and holds the figures that later whole
-runs are compared with.
+sign-off run at 2893aa6 (SIGNOFF OPEN, one slew pin), and
+``signoff-rbf_cluster.txt`` those of the cluster's runs at 2893aa6: the
+whole run up to its stop in DRC, then the partial run of the layout and
+timing checks. ``signoff.csv`` is written by that command's ``--record``
+option and holds the figures that later whole runs are compared with. It
+holds the slice's figures of 2893aa6 and none of the cluster's yet, because
+no whole run of the cluster has ended.

@@ -1,6 +1,60 @@
 Cluster whole sign-off
 ======================
 
+Runs of 2893aa6
+---------------
+
+Both runs below used the clean-clone build of 2893aa6 (``make ci``, then
+``make BLOCK=rbf_cluster gds``), whose flow is that of 685b047, and followed
+the slice's whole run on the same build (``slice-closure.rst``).
+
+The whole run, ``signoff run signoff/rbf_cluster.toml --record -j 8``, was
+stopped after 1 h 40 min in its DRC check, which would not have ended in the
+time that was left: it had cut the merged GDS into 782 windows and judged
+127 of them in 42 minutes, so the check alone needs about four and a half
+hours here. Its routing check had ended the first of its strips, the 3 um
+along the west edge where the fill ports' pins stand, with no marker, and
+the other strips were waiting. It had printed these lines:
+
+.. code-block:: text
+
+   PASS  rebuilt      1 of 1 items passed, 0 s
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 200 s
+   PASS  structure    6 of 6 items passed, 212 s
+   PASS  design       14 of 14 items passed, 214 s
+   PASS  bench        16 of 16 items passed, 266 s
+   PASS  equiv        6 of 6 items passed, 308 s
+   PASS  coverage     3 of 3 items passed, 326 s
+   PASS  rtl          6 of 6 items passed, 336 s
+   PASS  gatesim      24 of 24 items passed, 676 s
+   PASS  mutants      2 of 2 items passed, 1771 s
+           note: survivor 101 (control): rtl/slice/rbf_fill.sv:286: u_slice_1.u_fill.half_open stuck at 0
+
+Its timing sessions at SS and FF in the functional mode had ended, and their
+reports give the figures that its slack check would have judged:
+
+==========================  ==========================================================
+Figure (func)               2893aa6
+==========================  ==========================================================
+Setup at SS                 -0.04 ps at one endpoint, from the core reset's synchronizer
+                            (``u_core_reset.stage2_q``) to
+                            ``u_xbar.grant_side_channel[15]``; then +3.7 ps from
+                            ``u_slice_7/flush_req[0]`` and +7.6 ps on fill inputs
+Hold at SS / FF             +27.2 ps / +8.5 ps (``fill3_data`` inputs)
+Setup at FF                 +200.7 ps
+Worst slew at SS            219.5 ps against 320 ps
+==========================  ==========================================================
+
+The flow's own extraction reads these two worst endpoints at +8.0 and
++17.1 ps, so the sign-off reads them 8 and 13 ps worse, which is the gap
+that the ECO's 15 ps margin was set for (``Setup margin in the ECO`` below).
+The ECO's repair stopped with the reset path at +8.0 ps, short of that
+margin, while its worst path read +6.2 ps.
+
+Run on 578c2f2
+--------------
+
 Run: ``signoff run signoff/rbf_cluster.toml --record -j 10`` on the routed and
 filled cluster of commit 578c2f2 (``make BLOCK=rbf_cluster final``), with the
 slice database whose own whole run passed at ed9fe43. It ran for
@@ -8,8 +62,8 @@ slice database whose own whole run passed at ed9fe43. It ran for
 for each timing session, and was stopped in its routing check, the last one
 left. The verdict lines are in ``signoff-rbf_cluster.txt``.
 
-Results
--------
+Results of 578c2f2
+------------------
 
 Passed: lock, rebuilt (the bump map), size, structure, design, bench (16
 items), equivalence, RTL comparison, coverage, gate-level simulation (24
@@ -36,8 +90,8 @@ Open or failed:
                     minimum width); the passes on other tile sizes, which drop markers
                     that only a tile's edge makes, had not ended after 2 h 43 min
 
-Causes and fixes
-----------------
+Causes and fixes on 578c2f2
+---------------------------
 
 *Setup at SS.* Every one of the worst paths runs from a fill port into its
 fill register in the west strip: 300 ps of input budget from the mean clock
