@@ -52,6 +52,35 @@ that the ECO's 15 ps margin was set for (``Setup margin in the ECO`` below).
 The ECO's repair stopped with the reset path at +8.0 ps, short of that
 margin, while its worst path read +6.2 ps.
 
+The partial run, ``signoff run signoff/rbf_cluster.toml --only`` with every
+layout and timing check but DRC (``-j 10``), then took the same build. Its
+timing sessions ran one at a time, about 12 minutes each. By the time of
+this record (2 h 6 min) it had printed:
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 715 s
+   PASS  crossings    9 of 9 items passed, 4552 s
+   PASS  grid         7 of 7 items passed, 5287 s
+   PASS  macros       7 of 7 items passed, 5950 s
+   PASS  electrical   13 of 13 items passed, 6578 s
+   PASS  parasitics   3 of 3 items passed, 6588 s
+   OPEN  slack        41 of 42 items passed, 6591 s
+           fail setup/func/SS: -4.2e-05 ns (at least 0), u_core_reset.stage2_q$_DFF_PN0_/QN
+           to u_xbar.grant_side_channel[15]$_SDFF_PP0_/D; 1 of 27009 endpoints miss
+   PASS  corners      11 of 11 items passed, 6591 s
+   PASS  power        4 of 4 items passed, 7366 s
+
+Setup at SS in the functional mode is the one open item so far, and
+``signoff/pending`` lists it. Setup and hold are met in the shift mode at
+every corner, and at TT and FF in the functional mode (setup +132.9 and
++200.7 ps, hold +16.1 and +8.5 ps). The crossing entries that were added
+after 578c2f2 all hold. In the power check each slice instance draws the
+78.2 mW of its configuration, and the top's own cells draw 38.7 mW by the
+check's instance table. The routing, LVS, IR, clocks, SDC, constrained and
+exceptions checks had not printed yet, and DRC was left out, so none of
+them is judged on 2893aa6.
+
 Run on 578c2f2
 --------------
 
