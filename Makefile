@@ -69,6 +69,9 @@ export SIGNOFF_SDC_DIR := /opt/signoff
 export PLATFORM_DIR BLOCK BUILD FLOW_SDC TAP_CELL MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER
 export BLOCK_LIB_FILES FAST_BLOCK_LIB_FILES BLOCK_LEF_FILES PNR_HOOK_DIR
 
+# Extraction of the routed stages (flow/extract.tcl), in OpenROAD
+export EXTRACT_RUN = openroad -threads $(THREADS) -no_init -no_splash -exit
+
 # A stage runs again only when the content of its inputs changes, not their
 # dates: each stage keeps a stamp with the hashes of its scripts, settings and
 # upstream stamp, and $(call stamp,FILE,INPUTS,SETTINGS) rewrites it only when
@@ -92,7 +95,7 @@ $(BUILD)/synth/$(BLOCK).v: $(BUILD)/synth/inputs.sha
 synth: $(BUILD)/synth/$(BLOCK).v
 
 # Layout stages: each runs flow/STAGE.tcl on the database of the stage before
-FLOW_COMMON := flow/common.tcl flow/$(BLOCK).tcl flow/scan.tcl tools/tools.mk $(wildcard $(PNR_HOOK_DIR)/*.tcl) $(FLOW_SDC) $(wildcard constraints/$(BLOCK).*.sdc) constraints/rbf_common.sdc
+FLOW_COMMON := flow/common.tcl flow/extract.tcl flow/$(BLOCK).tcl flow/scan.tcl tools/tools.mk $(wildcard $(PNR_HOOK_DIR)/*.tcl) $(FLOW_SDC) $(wildcard constraints/$(BLOCK).*.sdc) constraints/rbf_common.sdc
 LAYOUT_SETTINGS := $(TAP_CELL) $(MIN_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(MAX_ROUTING_LAYER) $(DONT_USE_CELLS) $(BLOCK_LIB_FILES) $(BLOCK_LEF_FILES)
 
 $(BUILD)/2_floorplan.sha: $(BUILD)/synth/inputs.sha FORCE
@@ -258,8 +261,7 @@ CLUSTER_DEF = build/rbf_cluster/$(CLUSTER_CHECKS_STAGE).def
 SLICE_CHECK_LEFS = $(TECH_LEF) $(STD_LEF_FILES) $(MACRO_LEF_FILES)
 CLUSTER_CHECK_LEFS = $(SLICE_CHECK_LEFS) build/rbf_slice/views/rbf_slice.lef
 LEVEL_STAGE = $(if $(filter rbf_slice,$(BLOCK)),$(SLICE_CHECKS_STAGE),$(CLUSTER_CHECKS_STAGE))
-CHECKS_HOOK_DIR := tools/checks
-export SLICE_CHECKS_STAGE CLUSTER_CHECKS_STAGE LEVEL_STAGE CHECKS_OUT CHECKS_HOOK_DIR
+export SLICE_CHECKS_STAGE CLUSTER_CHECKS_STAGE LEVEL_STAGE CHECKS_OUT
 
 .PHONY: checks checks-parasitics checks-negative signoff $(CHECKS)
 
@@ -268,7 +270,7 @@ checks:
 
 # Netlist and parasitics of the level BLOCK
 $(BUILD)/checks/$(LEVEL_STAGE).sha: FORCE
-	$(call stamp,$@,$(BUILD)/$(LEVEL_STAGE).odb checks/parasitics.tcl $(wildcard $(CHECKS_HOOK_DIR)/*.tcl) flow/common.tcl tools/tools.mk,$(STD_LIB_FILES) $(MACRO_LIB_FILES) $(BLOCK_LIB_FILES))
+	$(call stamp,$@,$(BUILD)/$(LEVEL_STAGE).odb $(wildcard $(BUILD)/$(LEVEL_STAGE).spef) checks/parasitics.tcl flow/common.tcl tools/tools.mk,$(STD_LIB_FILES) $(MACRO_LIB_FILES) $(BLOCK_LIB_FILES))
 
 $(BUILD)/checks/$(LEVEL_STAGE).spef: $(BUILD)/checks/$(LEVEL_STAGE).sha
 	@mkdir -p $(BUILD)/logs

@@ -10,21 +10,15 @@ read_db $build/$stage.odb
 read_libraries
 source $platform/setRC.tcl
 
-# A routed level is extracted; before routing the wires are estimated from
-# the placement. Shorts and opens are the sign-off's routing check's to
-# judge, and timing is still wanted while a few remain, so the hook may let
-# the extraction go on past them.
+# A routed level takes the parasitics that its stage wrote (extracted as
+# sign-off extracts them); before routing the wires are estimated from the
+# placement
 if {[string match 6_* $stage]} {
-  set extraction_options {}
-  set hook [file join $::env(CHECKS_HOOK_DIR) before_extraction.tcl]
-  if {[file exists $hook]} {
-    source $hook
-  }
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extraction_options
-  write_spef $out/$stage.spef
+  file copy -force $build/$stage.spef $out/$stage.spef
 } else {
   estimate_parasitics -placement -spef_file $out/$stage.spef
 }
+
 # Fill, taps and decaps have no timing, and the top holds millions of them
 set physical {}
 foreach lib [[ord::get_db] getLibs] {

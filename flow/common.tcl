@@ -111,10 +111,14 @@ proc stage_report {name} {
 }
 
 # Timing of a routed stage on extracted wires, one read of them a corner.
-# Extraction drops the router's patches, so the stage is saved before.
+# The wires are extracted by OpenROAD from the saved DEF, as sign-off does.
+# The layout tool's own extraction of the routed cluster read the spine's
+# long nets up to 17 ps faster than sign-off, while its timer on OpenROAD's
+# parasitics was within 0.3 ps of sign-off's slack.
 proc routed_report {name} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $::build/$name.spef
+  set ::env(EXTRACT_DEF) $::build/$name.def
+  set ::env(EXTRACT_SPEF) $::build/$name.spef
+  exec {*}$::env(EXTRACT_RUN) -log $::build/logs/${name}_extract.log flow/extract.tcl > /dev/null
   foreach corner $::flow_corners {
     read_spef -corner $corner $::build/$name.spef
   }

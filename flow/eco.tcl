@@ -25,6 +25,50 @@ global_route -start_incremental
 # lower slews than extraction does (a hold buffer's input at 357 ps against a
 # limit of 320), so a margin is kept on them.
 repair_design -slew_margin $eco_slew_margin
+
+# On a resistive net the sign-off's timer reads a far-end slew well above the
+# flow's: 320.8 ps against 238 ps at a clock gate's enable 200 um from its
+# driver, on the same parasitics. Nets longer than eco_long_net_um are
+# repaired again with a wider margin while the others are held.
+if {[info exists eco_long_net_um]} {
+  set held {}
+  set long 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
+    }
+    if {[llength $xs] > 1} {
+      set xs [lsort -integer $xs]
+      set ys [lsort -integer $ys]
+      set span [microns [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]]
+      if {$span > $eco_long_net_um} {
+        incr long
+        continue
+      }
+    }
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+  puts "ECO: $long nets longer than $eco_long_net_um um get a slew margin of $eco_long_net_slew_margin%"
+  repair_design -slew_margin $eco_long_net_slew_margin
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+}
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
 detailed_placement

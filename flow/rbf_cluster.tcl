@@ -325,10 +325,8 @@ set route_adjustment 0.25
 
 # ECO: share of each slew limit kept in hand
 set eco_slew_margin 15
-# Setup slack kept in hand by the ECO. Sign-off's extraction of the routed
-# cluster reads clock nets about 10% and other nets 6% lighter than the
-# flow's, which shifts the clock arrivals unevenly: the fill inputs and the
-# crossbar's idle flag read 8 to 11 ps worse there than in the flow.
+# Setup slack that the ECO aims for, so that its repair works on every
+# endpoint near the limit and not only on those that fail
 set eco_setup_margin 15
 
 # Fill

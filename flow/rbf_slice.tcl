@@ -243,6 +243,9 @@ set route_adjustment 0.25
 # ECO: share of each slew limit kept in hand
 set eco_slew_margin 15
 set eco_setup_margin 0
+# and on nets longer than this, the margin kept in hand
+set eco_long_net_um 100
+set eco_long_net_slew_margin 30
 
 # Fill
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
