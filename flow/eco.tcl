@@ -24,7 +24,21 @@ global_route -start_incremental
 # slice 2 and took its setup slack from -26.9 to -104.3 ps. Global routes read
 # lower slews than extraction does (a hold buffer's input at 357 ps against a
 # limit of 320), so a margin is kept on them.
+# The port nets are held from placement on, so that timing repair keeps the
+# port buffers, but the design repair may buffer them. The placer drew the
+# buffer of reg_rst_n 228 um from its pin, and its input reached 336 ps at SS.
+set held_ports {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    lappend held_ports $net
+  }
+}
 repair_design -slew_margin $eco_slew_margin
+foreach net $held_ports {
+  $net setDoNotTouch 1
+}
 
 # On a resistive net the sign-off's timer reads a far-end slew well above the
 # flow's: 320.8 ps against 238 ps at a clock gate's enable 200 um from its
