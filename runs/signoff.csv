@@ -9,7 +9,7 @@ rbf_slice,bench_shared_beats_per_cycle_x100,311
 rbf_slice,bench_sparse_flush_cycles,55
 rbf_slice,bench_virus_from_ns,436.6
 rbf_slice,bench_virus_to_ns,2699.5
-rbf_slice,cell_area_um2,8200.05
+rbf_slice,cell_area_um2,8201.59
 rbf_slice,core_area_um2,31760.5
 rbf_slice,die_area_um2,31760.5
 rbf_slice,excepted_endpoints,8
@@ -17,8 +17,8 @@ rbf_slice,exceptions,6
 rbf_slice,hold_slack_ns,0.010203
 rbf_slice,max_delays_ns,10.7407
 rbf_slice,period_ns,0.74074
-rbf_slice,power_mw,78.3692
+rbf_slice,power_mw,78.3705
 rbf_slice,setup_slack_ns,0.018793
 rbf_slice,synth_cells,35847
 rbf_slice,timed_endpoints,56876
-rbf_slice,wire_length_um,540472
+rbf_slice,wire_length_um,540485

@@ -122,6 +122,45 @@ floorplan figure has no room left on that side. The cluster grows with the
 slice: its core is 302.94 x 1255.50 um, and the bump map was written again
 (``make BLOCK=rbf_cluster power-sources``).
 
+Whole sign-off of d63d613: SIGNOFF PASS
+---------------------------------------
+
+``signoff run signoff/rbf_slice.toml --record -j 5`` on one build of the
+flow of d63d613 (the routed stages extracted as sign-off extracts them, and
+the ECO's 30% slew margin on nets longer than 100 um, ``extraction.rst``),
+with the pending file of 35a3a38. It took 65 minutes beside a clean-clone
+CI and a partial run of the cluster, and ended in SIGNOFF PASS: all 27
+checks that apply pass. The lines are in ``signoff-rbf_slice.txt`` and the
+recorded figures in ``signoff.csv``.
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 2077 s
+   PASS  slack        42 of 42 items passed, 2085 s
+   PASS  mutants      2 of 2 items passed, 3918 s
+   SIGNOFF PASS rbf_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+==========================  =======================  =======================
+Figure                      2893aa6                  d63d613
+==========================  =======================  =======================
+Verdict                     SIGNOFF OPEN             SIGNOFF PASS
+Worst slew at SS            320.8 ps (limit 320)     239.2 ps
+Setup / hold (ps)           +18.8 / +10.2            +18.8 / +10.2
+Cells (synthesis / placed)  35,847 / 45,058          35,847 / 45,077
+Utilization                 63.8%                    63.8%
+Power on the virus run      78.4 mW (TT)             78.4 mW (TT)
+IR drop                     0.34% (2.39 mV)          0.34% (2.39 mV)
+Coverage                    100% / 99.3%             100% / 99.3%
+Mutants                     26 of 30, 18 of 20       26 of 30, 18 of 20
+Clock skew / port skew      39.9 ps / 17.6 ps        39.9 ps / 17.6 ps
+==========================  =======================  =======================
+
+The flow's own reports now read the slice as sign-off does (+18.8 ps and
++10.2 ps after the ECO). The slew miss went with one buffer on the
+``test_mode`` branch. The six mutants that the bench lets through (four of 30
+drawn over the slice, two of 20 in its control logic) are those of 2893aa6,
+listed in ``signoff-rbf_slice.txt``; they still want better tests.
+
 Whole sign-off of 2893aa6
 -------------------------
 
@@ -161,4 +200,5 @@ it left this one alone.
 
 A 30% margin on the slice's nets longer than 100 um clears the miss with
 one buffer, but the cluster built on the new views came out 8.6 ps worse
-(``cluster-trials.rst``, trial A), so the flow keeps 15% for now.
+(``cluster-trials.rst``, trial A). Once the cluster's ECO worked on the
+sign-off's parasitics, the margin went in at d63d613 (above).
