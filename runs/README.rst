@@ -71,7 +71,28 @@ c7eebc4  cluster  eco        -181.3  -3,012    +9.7   n/a       0    10,205 (69.
 685b047  cluster  groute     -59.8   -29,400   +0.8   35        n/a  10,946 (69.7%)
 685b047  cluster  route      -53.5   -17,486   +7.4   n/a       0    10,946 (69.7%)
 685b047  cluster  eco        +6.2    0         +8.2   n/a       0    11,251 (69.8%)
+d63d613  slice    synth      n/a     n/a       n/a    n/a       n/a  35,857 cells
+d63d613  slice    floorplan  -322.0  -294,148  -7.1   n/a       n/a  7,442 (61.0%)
+d63d613  slice    place      +46.9   0         +19.9  n/a       n/a  7,910 (62.5%)
+d63d613  slice    cts        +1.4    0         +7.1   n/a       n/a  8,209 (63.4%)
+d63d613  slice    groute     +10.4   0         +10.4  4         n/a  8,318 (63.8%)
+d63d613  slice    route      +18.8   0         +8.8   n/a       0    8,318 (63.8%)
+d63d613  slice    eco        +18.8   0         +10.2  n/a       0    8,338 (63.8%)
+d63d613  cluster  synth      n/a     n/a       n/a    n/a       n/a  30,254 cells
+d63d613  cluster  place      -7.2    -7        +22.7  n/a       n/a  8,392 (69.0%)
+d63d613  cluster  cts        -62.3   -776      +3.6   n/a       n/a  9,362 (69.3%)
+d63d613  cluster  groute     -41.4   -15,942   +0.8   19        n/a  10,956 (69.7%)
+d63d613  cluster  route      -48.8   -12,085   +4.7   n/a       0    10,956 (69.7%)
+d63d613  cluster  eco        +0.4    0         +3.0   n/a       0    11,027 (69.7%)
 =======  =======  =========  ======  ========  =====  ========  ===  ===============
+
+The rows of commit d63d613 come from the clean-clone ``make ci`` of 35a3a38,
+whose flow is that of d63d613. From this commit on, slack after routing is
+on parasitics that OpenROAD extracts from the stage's DEF, which read setup
+about 2 ps worse than sign-off on the cluster (``extraction.rst``); the
+rows before it read on the layout tool's own extraction. The place, clock
+tree and global route rows of the cluster differ from 685b047 because the
+cluster was synthesized again on the slice's new views.
 
 The rows of commit 685b047 come from one ``make BLOCK=rbf_cluster gds`` run,
 which built the slice first. The slice's core is sized for its routed cells
@@ -120,6 +141,8 @@ Record                      Decision
 `rtl-freeze.rst`_           RTL frozen at 1ab5611; coverage and mutants at the freeze
 `cluster-trials.rst`_       Five trials on 2893aa6, none kept: the top's slack moves over 50 ps
                             without touching its failing paths, slice-to-spine paths need a stage
+`extraction.rst`_           Routed stages extracted in OpenROAD as sign-off does; slice
+                            SIGNOFF PASS, cluster setup at SS -0.04 to +2.8 ps
 ==========================  ==================================================================
 
 .. _bench-rate.rst: bench-rate.rst
@@ -134,6 +157,7 @@ Record                      Decision
 .. _cluster-signoff.rst: cluster-signoff.rst
 .. _rtl-freeze.rst: rtl-freeze.rst
 .. _cluster-trials.rst: cluster-trials.rst
+.. _extraction.rst: extraction.rst
 
 Pictures
 --------
@@ -149,11 +173,10 @@ slice, and the crossbar at mid-height.
 Sign-off excerpts
 -----------------
 
-``signoff-rbf_slice.txt`` holds the verdict lines of the slice's whole
-sign-off run at 2893aa6 (SIGNOFF OPEN, one slew pin), and
-``signoff-rbf_cluster.txt`` those of the cluster's runs at 2893aa6: the
-whole run up to its stop in DRC, then the partial run of the layout and
-timing checks. ``signoff.csv`` is written by that command's ``--record``
-option and holds the figures that later whole runs are compared with. It
-holds the slice's figures of 2893aa6 and none of the cluster's yet, because
-no whole run of the cluster has ended.
+``signoff-rbf_slice.txt`` holds the lines of the slice's whole sign-off run
+on the build of d63d613 (SIGNOFF PASS), and ``signoff-rbf_cluster.txt``
+those of the cluster's runs at 2893aa6: the whole run up to its stop in DRC,
+then the partial run of the layout and timing checks. ``signoff.csv`` is
+written by that command's ``--record`` option and holds the figures that
+later whole runs are compared with: the slice's of d63d613, and none of the
+cluster's yet, because no whole run of the cluster has ended.

@@ -1,6 +1,27 @@
 Cluster whole sign-off
 ======================
 
+Second whole run of 2893aa6
+---------------------------
+
+A second whole run, ``signoff run signoff/rbf_cluster.toml --record -j 11``,
+took the same build with only the routing row taken out of pending. The
+machine ran out of memory 2 h 12 min into it and the kernel ended the
+command, whose own process then held 18.7 GB, while a trial layout, a
+clean-clone CI and two partial sign-off runs took the rest. It had judged
+393 of the 782 DRC windows and printed no verdict for DRC or routing. Its
+other lines were those of the first run below, and then:
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 2462 s
+   PASS  crossings    9 of 9 items passed, 5273 s
+   PASS  power        4 of 4 items passed, 5960 s
+   PASS  grid         7 of 7 items passed, 7255 s
+
+So the cluster has still no whole run that ended. The next one gets the
+machine to itself.
+
 Runs of 2893aa6
 ---------------
 
