@@ -164,10 +164,10 @@ Pictures
 
 ``rbf_slice.4_place.png`` is drawn from the placed DEF of the 9035d74 run by
 ``make image BLOCK=rbf_slice IMAGE_WIDTH=600``, which runs ``flow/image.tcl``.
-``rbf_cluster.4_place.png`` is the placed cluster of the 685b047 run
+``rbf_cluster.4_place.png`` is the placed cluster of the d63d613 build
 (``IMAGE_WIDTH=400``): the band of ingress and input registers beside each
 slice, and the crossbar at mid-height.
-``rbf_slice.6_final.png`` is the routed and filled slice of the 685b047 run
+``rbf_slice.6_final.png`` is the routed and filled slice of the d63d613 build
 (``IMAGE_STAGE=6_final``); the filled cluster shows only fill at this size.
 
 Sign-off excerpts
