@@ -175,8 +175,11 @@ Sign-off excerpts
 
 ``signoff-rbf_slice.txt`` holds the lines of the slice's whole sign-off run
 on the build of d63d613 (SIGNOFF PASS), and ``signoff-rbf_cluster.txt``
-those of the cluster's runs at 2893aa6: the whole run up to its stop in DRC,
-then the partial run of the layout and timing checks. ``signoff.csv`` is
+those of the cluster's runs: at 2893aa6 the whole run up to its stop in DRC
+and the partial run of the layout and timing checks, and at d63d613 the
+partial run of the timing checks up to the time of the record. That run's
+slack check failed because the pending file that it read did not list the
+0.8 ps miss yet; pending lists it now. ``signoff.csv`` is
 written by that command's ``--record`` option and holds the figures that
 later whole runs are compared with: the slice's of d63d613, and none of the
 cluster's yet, because no whole run of the cluster has ended.

@@ -114,4 +114,7 @@ required time is 3.4 ps earlier in flat timing. Hold reads -0.2 ps flat at
 five ``fill7_data`` inputs, which the cluster's own timing reads at +3.2 ps.
 
 Not run on d63d613: the cluster's whole sign-off, and among its checks
-routing, DRC and LVS.
+routing, DRC and LVS. A run of the LVS check alone was stopped after 30
+minutes, when its process held 26.7 GB and the machine had 2 GB left, so
+that the partial timing run beside it would not be ended as the whole run
+of 2893aa6 was.

@@ -15,9 +15,9 @@ with 80 SRAM macros.
 routed stage as the sign-off does, and on one build of it the slice's whole
 sign-off run ends in **SIGNOFF PASS**: all 27 checks that apply pass. A
 clean-clone CI of `35a3a38`, whose flow is that of `d63d613`, passed and gave
-the same figures. The cluster has no whole sign-off run that ended: the two
-whole runs of `2893aa6` were stopped in DRC for time and ended by the machine
-running out of memory. A partial run of the timing checks on the cluster of
+the same figures. The cluster has no whole sign-off run that ended: of the two
+whole runs of `2893aa6`, the first was stopped in DRC for time and the
+second ended in DRC when the machine ran out of memory. A partial run of the timing checks on the cluster of
 `d63d613` passes electrical and meets hold at every corner, and setup misses
 by 0.8 ps at one fill input at SS, as listed in `signoff/pending`. The runs
 are recorded in [runs/extraction.rst](runs/extraction.rst),
@@ -71,7 +71,7 @@ Closed:
 
 Open (listed in `signoff/pending`; the project's own checks under keys without a colon):
 
-- The cluster's whole sign-off run. The two whole runs of `2893aa6` were stopped in DRC for time, the second by the machine running out of memory while other runs shared it ([runs/cluster-signoff.rst](runs/cluster-signoff.rst)). Its DRC alone needs about three to four and a half hours here, so a whole run needs the machine to itself for most of a working day. On `d63d613` routing, DRC, LVS and the cluster's IR have not been judged.
+- The cluster's whole sign-off run. The two whole runs of `2893aa6` ended in DRC, the first stopped for time and the second when the machine ran out of memory while other runs shared it ([runs/cluster-signoff.rst](runs/cluster-signoff.rst)). Its DRC alone needs about three to four and a half hours here, so a whole run needs the machine to itself for most of a working day. On `d63d613` the partial run judged electrical (pass), slack (one miss, below) and power (pass); routing, DRC, LVS, IR, clocks, SDC, constrained endpoints and exceptions have not been judged there, and a run of the LVS check alone was stopped at 26.7 GB to keep the timing run within memory.
 - Cluster setup at SS: -0.8 ps at one fill input (`fill2_data[4]`), which the flow reads at +0.4 ps. A fill input carries the hold cells that the FF corner needs (hold +3.2 ps there), so setup at SS has no room, and a shift of 3.3 ps in the input budget's reference register between two builds moved this endpoint from +2.8 to -0.8 ps.
 - Flat timing with all eight slices' parasitics: setup at SS -2.8 ps at one write-channel output, and hold at FF -0.2 ps at five fill inputs of slice 7.
 - The paths from a slice's east pins to the spine's middle, in one cycle, still decide the cluster's slack after the ECO; they want a register stage beside each slice, which is an RTL change ([runs/cluster-trials.rst](runs/cluster-trials.rst)).
