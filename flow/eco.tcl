@@ -83,6 +83,42 @@ if {[info exists eco_long_net_um]} {
     $net setDoNotTouch 0
   }
 }
+
+# The hold cells of the tree stage were sized on estimated wires and on that
+# stage's reference register for the port budgets. On the routed cluster of
+# d63d613 three of them gave fill2_data[4] 30.7 ps of hold slack at FF and
+# left its setup at SS with 0.4 ps, since they are three times slower there.
+# Each hold cell on a path within the setup margin is stepped down a size
+# while its own hold slack stays above the hold margin.
+if {[info exists hold_cell_sizes]} {
+  unset_dont_use [get_lib_cells $hold_cells]
+  set steps 0
+  foreach path [find_timing_paths -path_delay max -slack_max $eco_setup_margin -group_path_count 100000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [get_cells -of_objects $pin]
+      set master [get_property $inst ref_name]
+      set suffix [string range $master [string first _ $master] end]
+      set size [lsearch -exact $hold_cell_sizes [string range $master 0 [expr {[string first _ $master] - 1}]]]
+      while {$size > 0} {
+        replace_cell $inst [lindex [get_lib_cells */[lindex $hold_cell_sizes [expr {$size - 1}]]$suffix] 0]
+        if {[get_property $pin slack_min] < $hold_margin} {
+          replace_cell $inst [lindex [get_lib_cells */$master] 0]
+          break
+        }
+        incr size -1
+        incr steps
+        set master [lindex $hold_cell_sizes $size]$suffix
+      }
+    }
+  }
+  set_dont_use [get_lib_cells $hold_cells]
+  puts "ECO: hold cells stepped down $steps sizes"
+}
+
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
 detailed_placement

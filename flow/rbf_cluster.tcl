@@ -319,6 +319,8 @@ set hold_margin 3
 # stopped at its cell limit 130 ps short. The kit's hold cells, barred with
 # the other narrow cells everywhere else, close it with about as many cells.
 set hold_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}
+# Hold cells from the fastest to the slowest, for the ECO's step down
+set hold_cell_sizes {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
 
 # Routing: a quarter of each layer's tracks is kept back for the router
 set route_adjustment 0.25
