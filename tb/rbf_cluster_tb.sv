@@ -1302,23 +1302,37 @@ module rbf_cluster_tb;
     if (last_done_cycle - last_cmd_cycle > 24) fail("the empty flush was slow to end");
 
     // the same lines on channels 0 and 1 and on channels 2 and 3
-    mirror_flush(4, 4, FORMAT_RAW);
-    mirror_flush(8, 8, FORMAT_RAW);
-    mirror_flush(6, 10, FORMAT_RAW);
-    mirror_flush(8, 8, -1);
+    mirror_flush(0, 6, 0, 4, 4, FORMAT_RAW);
+    mirror_flush(0, 6, 0, 8, 8, FORMAT_RAW);
+    mirror_flush(0, 6, 0, 6, 10, FORMAT_RAW);
+    mirror_flush(0, 6, 0, 8, 8, -1);
+
+    // every other slice against its mirror, with the slot change inside a run of lines
+    mirror_flush(1, 7, 3, 8, 8, -1);
+    mirror_flush(4, 2, 8, 8, 8, -1);
+    mirror_flush(5, 3, 7, 8, 8, -1);
+    mirror_flush(0, 6, 0, 12, 12, FORMAT_DELTA8);
+    mirror_flush(1, 7, 3, 12, 12, FORMAT_DELTA8);
+    mirror_flush(4, 2, 8, 12, 12, FORMAT_DELTA8);
+    mirror_flush(5, 3, 7, 12, 12, FORMAT_DELTA8);
     check_flush_registers();
   endtask
 
   // Slice 0 reads banks 0 and 1 in slots 0 and 1, and slice 6 banks 10 and 11. Their data and record
-  // channels differ in bit 1 only, and nothing else in the cluster tells the two pairs of channels
-  // apart, so lines of the same formats in the same places must leave both slices on the same cycles.
-  task automatic mirror_flush(int first_lines, int second_lines, int format);
+  // channels differ in bit 1 only. Slices 1 and 7 in slots 3 and 4 (banks 4 and 5 against 14 and 15),
+  // 4 and 2 in slots 8 and 9, and 5 and 3 in slots 7 and 8 (banks 0 and 1 against 10 and 11) pair up
+  // the same way. Nothing else in the cluster tells the two pairs of channels apart, so lines of the
+  // same formats in the same places must leave both slices on the same cycles.
+  task automatic mirror_flush(int slice, int mirror, int slot, int first_lines, int second_lines, int format);
     logic [2:0] line_format_now;
+    int bank;
     for (int b = 0; b < 2; b++) begin
+      bank = slot_bank(slice, slot + b);
+      if (slot_bank(mirror, slot + b) != (bank ^ 10)) fail($sformatf("bench fault: slices %0d and %0d are no mirror pair in slot %0d", slice, mirror, slot + b));
       for (int k = 0; k < (b ? second_lines : first_lines); k++) begin
         line_format_now = (format < 0) ? random_format() : 3'(format);
-        push_line(0, k[0], bank_index(b, k / 2), tag_of(0, 210), make_line(line_format_now));
-        push_line(6, k[0], bank_index(10 + b, k / 2), tag_of(6, 210), make_line(line_format_now));
+        push_line(slice, k[0], bank_index(bank, k / 2), tag_of(slice, 210), make_line(line_format_now));
+        push_line(mirror, k[0], bank_index(bank ^ 10, k / 2), tag_of(mirror, 210), make_line(line_format_now));
       end
     end
     wait_fills();
@@ -1326,16 +1340,19 @@ module rbf_cluster_tb;
     beat_logging = 1'b1;
     flush(8'h42);
     beat_logging = 1'b0;
-    if (beat_log[0].size() != beat_log[6].size()) begin
-      fail($sformatf("mirrored flush of %0d and %0d lines: slice 0 sent %0d beats, slice 6 %0d", first_lines,
-                     second_lines, beat_log[0].size(), beat_log[6].size()));
+    // beats of one cycle are logged in channel order, which the mirror can reverse
+    beat_log[slice].sort();
+    beat_log[mirror].sort();
+    if (beat_log[slice].size() != beat_log[mirror].size()) begin
+      fail($sformatf("mirrored flush of %0d and %0d lines: slice %0d sent %0d beats, slice %0d %0d", first_lines,
+                     second_lines, slice, beat_log[slice].size(), mirror, beat_log[mirror].size()));
       return;
     end
-    foreach (beat_log[0][k]) begin
-      if (beat_log[0][k] != beat_log[6][k]) begin
-        fail($sformatf("mirrored flush of %0d and %0d lines: beat %0d left slice 0 on cycle %0d (kind %0d) and slice 6 on cycle %0d (kind %0d)",
-                       first_lines, second_lines, k, beat_log[0][k] / 4, beat_log[0][k] % 4, beat_log[6][k] / 4,
-                       beat_log[6][k] % 4));
+    foreach (beat_log[slice][k]) begin
+      if (beat_log[slice][k] != beat_log[mirror][k]) begin
+        fail($sformatf("mirrored flush of %0d and %0d lines: beat %0d left slice %0d on cycle %0d (kind %0d) and slice %0d on cycle %0d (kind %0d)",
+                       first_lines, second_lines, k, slice, beat_log[slice][k] / 4, beat_log[slice][k] % 4, mirror,
+                       beat_log[mirror][k] / 4, beat_log[mirror][k] % 4));
         return;
       end
     end
