@@ -533,7 +533,7 @@ module rbf_cluster_tb;
     end
     model_fill_cycle[p][cache][index] = cycle;
     if (beat.addr[0] == 1'b0) begin
-      if (mid_line[p]) fail($sformatf("bench fault: port %0d sent half 0 inside a line", p));
+      if (mid_line[p] && mid_line_key[p] != {cache, index}) fail($sformatf("bench fault: port %0d sent half 0 inside a line", p));
       mid_line[p] = 1'b1;
       mid_line_key[p] = {cache, index};
       model_tag[p][cache][index] = tag;
@@ -1699,6 +1699,44 @@ module rbf_cluster_tb;
     check_all_clean();
   endtask
 
+  // case 8: one line of each slice has its half 0 sent twice before its half 1, so every later half 0
+  // follows an odd number of beats on its port. Four lines of the slot-15 bank, read after the fillers,
+  // are then refilled from the edge after the command, and each refill waits for its line's read.
+  task automatic order_odd();
+    logic [511:0] line;
+    logic [255:0] first_half;
+    logic [7:0] repeated;
+    int accept_at;
+    for (int s = 0; s < SLICES; s++) begin
+      repeated = bank_index(slot_bank(s, 9), 14);
+      line = make_line(random_format());
+      first_half = make_line(FORMAT_RAW) >> 256;
+      push_half(s, 1'b1, repeated, tag_of(s, 126), 1'b0, first_half);
+      push_half(s, 1'b1, repeated, tag_of(s, 126), 1'b0, line[255:0]);
+      push_half(s, 1'b1, repeated, tag_of(s, 126), 1'b1, line[511:256]);
+      for (int r = 0; r < 4; r++) push_line(s, 1'b0, bank_index(slot_bank(s, 15), r), tag_of(s, 126), make_line(random_format()));
+    end
+    order_fillers(127);
+    wait_fills();
+    accept_at = cycle + 8;
+    request_command(8'h3C, accept_at - 1);
+    for (int s = 0; s < SLICES; s++) begin
+      for (int r = 0; r < 4; r++) push_line(s, 1'b0, bank_index(slot_bank(s, 15), r), tag_of(s, 128), make_line(random_format()), accept_at);
+    end
+    wait_flush(2000);
+    expect_command_at(accept_at);
+    for (int s = 0; s < SLICES; s++) expect_lines(s, 5 + ORDER_FILLERS, "odd, flush 1");
+    wait_fills();
+    for (int s = 0; s < SLICES; s++) begin
+      check_line_status(s, 4'h1);
+      check_tag(s, 1'b1, bank_index(slot_bank(s, 9), 14));
+      check_tag(s, 1'b0, bank_index(slot_bank(s, 15), 3));
+    end
+    flush(8'h3D, 2000);
+    for (int s = 0; s < SLICES; s++) expect_lines(s, 4, "odd, flush 2");
+    check_all_clean();
+  endtask
+
   // a command between the two halves of a line, in every slice
   task automatic run_split();
     logic [7:0] index [SLICES];
@@ -1775,6 +1813,7 @@ module rbf_cluster_tb;
     order_chain();
     order_held();
     order_late();
+    order_odd();
     check_flush_registers();
   endtask
 
