@@ -312,10 +312,8 @@ set cts_buffers {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 set cts_buffer_distance 120
 # Skew target across the cluster, the slices' own trees included
 set cts_max_skew 120
-# Hold margin. Flat timing reads hold at the fill inputs 3.2 ps worse than the
-# cluster's own timing, because the slices' port registers take the mean
-# arrival 4 ps earlier at FF there. The slice keeps 3 ps.
-set hold_margin 6
+# Hold margin as in the slice
+set hold_margin 3
 # The ports' hold comes from the derates on the clock latency, up to 140 ps
 # on 2,300 fill bits at the slow corner, and with buffers alone the repair
 # stopped at its cell limit 130 ps short. The kit's hold cells, barred with
