@@ -30,6 +30,40 @@ def in_line(pin, shape, horizontal):
     return along and overlaps(pin, shape)
 
 
+class EdgeMetal:
+    """Metal rectangles of every net by layer, in 1 um buckets."""
+
+    def __init__(self, path):
+        self.pin_net = {}
+        self.buckets = {}
+        for line in open(path):
+            if line.startswith("#"):
+                continue
+            words = line.rstrip("\n").split("\t")
+            if words[0] == "pin":
+                self.pin_net[words[1]] = words[2]
+                continue
+            rect = [float(value) for value in words[2:6]]
+            for key in self.keys(words[1], rect):
+                self.buckets.setdefault(key, []).append((words[0], rect))
+
+    @staticmethod
+    def keys(layer, rect):
+        return [(layer, x, y) for x in range(int(rect[0]), int(rect[2]) + 1) for y in range(int(rect[1]), int(rect[3]) + 1)]
+
+    def near(self, layer, rect):
+        found = {}
+        for key in self.keys(layer, rect):
+            for owner, shape in self.buckets.get(key, []):
+                found[(owner, tuple(shape))] = (owner, shape)
+        return list(found.values())
+
+
+def clip(shape, window):
+    rect = [max(shape[0], window[0]), max(shape[1], window[1]), min(shape[2], window[2]), min(shape[3], window[3])]
+    return rect if rect[0] < rect[2] and rect[1] < rect[3] else None
+
+
 def directions(tech_lef):
     found = {}
     layer = None
@@ -47,8 +81,10 @@ def main():
     parser.add_argument("raw_lef")
     parser.add_argument("lef")
     parser.add_argument("--tech", required=True, help="technology LEF, for each layer's direction")
+    parser.add_argument("--edge-metal", required=True, help="every net's metal near the block's edges")
     args = parser.parse_args()
     horizontal = directions(args.tech)
+    metal = EdgeMetal(args.edge_metal)
 
     text = open(args.raw_lef).read()
     lines = text.split("\n")
@@ -91,24 +127,56 @@ def main():
     # is that pin's own wire inside the block: a foreign shape to the top's
     # checker, which then holds the pin's end-of-line keep-out against it.
     # The pin takes the wire's extent and the obstructions that it then
-    # covers are dropped. The abstract merges nearby shapes, so a piece that
+    # covers are dropped. The abstract merges nearby shapes, and at 56 pins
+    # of the cluster one obstruction held the pin's wire and the end of
+    # another net's wire on the same track, so the grown pin touched that
+    # net. An obstruction that holds other nets' metal gives the pin only
+    # its own wire and is replaced by the other nets' metal in it, which
+    # keeps the gap that the block's router left between them. A piece that
     # also reaches another pin is left as it is.
     dropped = set()
+    replaced = {}
     grown = 0
+    split = 0
     for number, (layer, pin) in pin_layer.items():
+        net = metal.pin_net[pin_owner[number]]
         changed = True
         while changed:
             changed = False
             for index, shape_layer, shape in shapes:
-                if index in dropped or shape_layer != layer or contains(pin, shape):
+                if index in dropped or index in replaced or shape_layer != layer or contains(pin, shape):
                     continue
-                if in_line(pin, shape, horizontal[layer]) and not foreign(number, layer, shape):
+                if not in_line(pin, shape, horizontal[layer]) or foreign(number, layer, shape):
+                    continue
+                nearby = metal.near(layer, shape)
+                own = [clip(r, shape) for owner, r in nearby if owner == net]
+                own = [rect for rect in own if rect is not None]
+                others = [clip(r, shape) for owner, r in nearby if owner != net]
+                others = [rect for rect in others if rect is not None]
+                if not others:
                     pin = [min(pin[0], shape[0]), min(pin[1], shape[1]), max(pin[2], shape[2]), max(pin[3], shape[3])]
                     grown += 1
                     changed = True
+                    continue
+                before = list(pin)
+                taking = True
+                while taking:
+                    taking = False
+                    for rect in own:
+                        if not contains(pin, rect) and in_line(pin, rect, horizontal[layer]):
+                            pin = [min(pin[0], rect[0]), min(pin[1], rect[1]), max(pin[2], rect[2]), max(pin[3], rect[3])]
+                            taking = True
+                replaced[index] = others
+                split += 1
+                if pin != before:
+                    grown += 1
+                changed = True
         for index, shape_layer, shape in shapes:
-            if shape_layer == layer and contains(pin, shape):
+            if shape_layer == layer and contains(pin, shape) and index not in replaced:
                 dropped.add(index)
+        for owner, rect in metal.near(layer, pin):
+            if owner != net and clip(rect, pin) is not None:
+                raise SystemExit(f"pin {pin_owner[number]} grew over metal of {owner} on {layer}")
         indent = re.match(r"\s*", lines[number]).group(0)
         lines[number] = indent + "RECT  " + " ".join(f"{value:g}" for value in pin) + " ;"
 
@@ -119,9 +187,19 @@ def main():
             if other_layer == layer and pin_owner[other] != pin_owner[number] and overlaps(rect, other_rect):
                 raise SystemExit(f"pins {pin_owner[number]} and {pin_owner[other]} overlap on {layer}")
 
-    kept = [line for n, line in enumerate(lines) if n - obstruction not in dropped or not obstruction <= n < obstruction_end]
+    kept = []
+    for n, line in enumerate(lines):
+        index = n - obstruction
+        if obstruction <= n < obstruction_end and index in dropped:
+            continue
+        if obstruction <= n < obstruction_end and index in replaced:
+            indent = re.match(r"\s*", line).group(0)
+            kept.extend(indent + "RECT  " + " ".join(f"{value:g}" for value in rect) + " ;" for rect in replaced[index])
+            continue
+        kept.append(line)
     open(args.lef, "w").write("\n".join(kept))
-    print(f"{len(pin_layer)} signal pin shapes, {grown} grown along their own wire, {len(dropped)} obstructions dropped")
+    print(f"{len(pin_layer)} signal pin shapes, {grown} grown along their own wire, {len(dropped)} obstructions dropped, "
+          f"{split} split between nets")
 
 
 if __name__ == "__main__":
