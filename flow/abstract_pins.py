@@ -51,6 +51,14 @@ class EdgeMetal:
     def keys(layer, rect):
         return [(layer, x, y) for x in range(int(rect[0]), int(rect[2]) + 1) for y in range(int(rect[1]), int(rect[3]) + 1)]
 
+    def all(self, layer):
+        found = {}
+        for (key_layer, _, _), shapes in self.buckets.items():
+            if key_layer == layer:
+                for owner, shape in shapes:
+                    found[(owner, tuple(shape))] = (owner, shape)
+        return list(found.values())
+
     def near(self, layer, rect):
         found = {}
         for key in self.keys(layer, rect):
@@ -66,6 +74,7 @@ def clip(shape, window):
 
 def directions(tech_lef):
     found = {}
+    cuts = []
     layer = None
     for line in open(tech_lef):
         words = line.split()
@@ -73,7 +82,9 @@ def directions(tech_lef):
             layer = words[1]
         elif words[:1] == ["DIRECTION"] and layer is not None:
             found[layer] = words[1] == "HORIZONTAL"
-    return found
+        elif words[:2] == ["TYPE", "CUT"] and layer is not None:
+            cuts.append(layer)
+    return found, cuts
 
 
 def main():
@@ -82,8 +93,9 @@ def main():
     parser.add_argument("lef")
     parser.add_argument("--tech", required=True, help="technology LEF, for each layer's direction")
     parser.add_argument("--edge-metal", required=True, help="every net's metal near the block's edges")
+    parser.add_argument("--edge-detail", type=float, default=1.0, help="depth of the drawn shapes at the edges, um")
     args = parser.parse_args()
-    horizontal = directions(args.tech)
+    horizontal, cut_layers = directions(args.tech)
     metal = EdgeMetal(args.edge_metal)
 
     text = open(args.raw_lef).read()
@@ -187,9 +199,28 @@ def main():
             if other_layer == layer and pin_owner[other] != pin_owner[number] and overlaps(rect, other_rect):
                 raise SystemExit(f"pins {pin_owner[number]} and {pin_owner[other]} overlap on {layer}")
 
+    # The abstract holds no cut layers, so the top's router put vias on the
+    # east pins next to the block's own vias (10 of V4.S.1-2-3 in the GDS of
+    # b124189). The block's cuts near the edges go in as obstructions, apart
+    # from V1, which the top's router never places inside the block.
+    size = next(line.split() for line in lines if line.split()[:1] == ["SIZE"])
+    width, height = float(size[1]), float(size[3])
+    inside = [args.edge_detail, args.edge_detail, width - args.edge_detail, height - args.edge_detail]
+    cuts = {}
+    for layer in cut_layers:
+        if layer == "V1":
+            continue
+        for owner, rect in metal.all(layer):
+            if not contains(inside, rect):
+                cuts.setdefault(layer, []).append(rect)
+
     kept = []
     for n, line in enumerate(lines):
         index = n - obstruction
+        if n == obstruction_end:
+            for layer, rects in cuts.items():
+                kept.append(f"    LAYER {layer} ;")
+                kept.extend("     RECT  " + " ".join(f"{value:g}" for value in rect) + " ;" for rect in rects)
         if obstruction <= n < obstruction_end and index in dropped:
             continue
         if obstruction <= n < obstruction_end and index in replaced:
@@ -199,7 +230,7 @@ def main():
         kept.append(line)
     open(args.lef, "w").write("\n".join(kept))
     print(f"{len(pin_layer)} signal pin shapes, {grown} grown along their own wire, {len(dropped)} obstructions dropped, "
-          f"{split} split between nets")
+          f"{split} split between nets, {sum(len(rects) for rects in cuts.values())} cuts")
 
 
 if __name__ == "__main__":
