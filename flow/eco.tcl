@@ -126,6 +126,20 @@ global_route -end_incremental -congestion_report_file $build/reports/6_eco_conge
 detailed_route -output_drc $build/reports/6_eco_drc.rpt -verbose 0
 check_antennas -report_file $build/reports/6_eco_antenna.rpt
 
+save_stage 6_eco
+routed_report 6_eco
+
+# Second round, cell sizes only, on the extracted wires of the first. The
+# first round repairs on global routes for the nets that it changes, and on
+# the cluster of d049845 it met its 15 ps aim there and read -24.4 ps once
+# routed and extracted; seven resized cells on those wires took it to -8.7.
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -skip_pin_swap
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $build/reports/6_eco_drc.rpt -verbose 0
+check_antennas -report_file $build/reports/6_eco_antenna.rpt
+
 run_hook after_eco
 save_stage 6_eco
 routed_report 6_eco
