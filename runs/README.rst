@@ -84,7 +84,19 @@ d63d613  cluster  cts        -62.3   -776      +3.6   n/a       n/a  9,362 (69.3
 d63d613  cluster  groute     -41.4   -15,942   +0.8   19        n/a  10,956 (69.7%)
 d63d613  cluster  route      -48.8   -12,085   +4.7   n/a       0    10,956 (69.7%)
 d63d613  cluster  eco        +0.4    0         +3.0   n/a       0    11,027 (69.7%)
+e3422a1  cluster  synth      n/a     n/a       n/a    n/a       n/a  30,254 cells
+e3422a1  cluster  place      -22.7   -56       +22.7  n/a       n/a  8,775 (69.1%)
+e3422a1  cluster  cts        -77.3   -2,188    +5.7   n/a       n/a  9,631 (69.3%)
+e3422a1  cluster  groute     -27.0   -27,667   +0.8   3,178     n/a  11,538 (69.8%)
+e3422a1  cluster  route      -29.3   -9,262    +3.3   n/a       0    11,538 (69.8%)
+e3422a1  cluster  eco        -8.7    -13       +3.8   n/a       0    11,568 (69.8%)
 =======  =======  =========  ======  ========  =====  ========  ===  ===============
+
+The rows of commit e3422a1 come from one ``make BLOCK=rbf_cluster gds`` run
+of a worktree whose slice build is that of d63d613 (the slice's filled DEF
+is the same byte for byte). The slice abstract changed at 072ae42 and
+d049845 (``cluster-signoff.rst``), which moved the top's placement and tree,
+and the ECO has a second round of cell sizing on its own routed wires.
 
 The rows of commit d63d613 come from the clean-clone ``make ci`` of 35a3a38,
 whose flow is that of d63d613. From this commit on, slack after routing is
@@ -136,13 +148,17 @@ Record                      Decision
                             buffers, gated scan outputs, ECO on extracted wires, M5 pitch 2.7 um
 `cluster-route.rst`_        Cluster routed with 0 router violations; ingress band, chain by
                             nearness, ECO order: -75.5 to -11.6 ps
-`cluster-signoff.rst`_      First whole sign-off of the cluster; setup -6.9 ps, two slew pins
-                            and crossing entries open
+`cluster-signoff.rst`_      Whole sign-off runs of the cluster; at b124189 LVS shorts and V4
+                            markers at the slice pins (abstract corrected), IR 1.98% at the top
 `rtl-freeze.rst`_           RTL frozen at 1ab5611; coverage and mutants at the freeze
 `cluster-trials.rst`_       Five trials on 2893aa6, none kept: the top's slack moves over 50 ps
                             without touching its failing paths, slice-to-spine paths need a stage
 `extraction.rst`_           Routed stages extracted in OpenROAD as sign-off does; slice
                             SIGNOFF PASS, cluster setup at SS -0.04 to +2.8 ps
+`fill-inputs.rst`_          ECO steps the fill inputs' hold cells down; cluster setup +0.4 to
+                            +2.1 ps in the flow, flat setup -2.8 to +4.1 ps
+`mutant-survivors.rst`_     Cases for slice survivors 25 and 102; three do not show at the
+                            ports
 ==========================  ==================================================================
 
 .. _bench-rate.rst: bench-rate.rst
@@ -158,6 +174,8 @@ Record                      Decision
 .. _rtl-freeze.rst: rtl-freeze.rst
 .. _cluster-trials.rst: cluster-trials.rst
 .. _extraction.rst: extraction.rst
+.. _fill-inputs.rst: fill-inputs.rst
+.. _mutant-survivors.rst: mutant-survivors.rst
 
 Pictures
 --------

@@ -1,6 +1,119 @@
 Cluster whole sign-off
 ======================
 
+Whole run of b124189
+--------------------
+
+The whole run, ``signoff run signoff/rbf_cluster.toml --record -j 12``, took
+a clean-clone build of 35a3a38, whose flow is that of d63d613 (main at
+b124189), and shared the machine only with the layout trials below, of up to 3.5 GB each. Its
+largest process held up to 33 GB during the LVS check. The lines that it
+printed are in ``signoff-rbf_cluster.txt``. It failed three checks that no
+earlier run had judged on this flow:
+
+.. code-block:: text
+
+   FAIL  lvs          6 of 7 items passed, 5334 s
+           fail shorts: 56 shorts: _13790_ to _13796_, _13404_ to _13410_, _13581_ to _13785_, ...
+   FAIL  drc          3 of 5 items passed, 11684 s
+           fail rule/M3.S.6: 1 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (20.37, 291.74)
+           fail rule/V4.S.1-2-3: 10 of 'Min. spacing between V4 : 33nm' at (238.88, 122.70), ...
+   FAIL  ir           1 of 2 items passed, 12725 s
+           fail drop/VDD: 1.9824 % (at most 1.9), 13.9 mV at u_slice_6 (170.344, 1027.67)
+
+Setup at SS missed by 0.8 ps at ``fill2_data[4]``, as the partial run had
+found, and every other timing, crossing, power, grid and macro check passed.
+
+LVS shorts at the slice pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``_13790_`` and ``_13796_`` are ``slot_pending[5]`` and ``slot_pending[11]``
+of slice 3, and each slice had the same seven pairs. Inside the slice, the
+wire of ``slot_pending[11]`` runs on the M4 track of the ``slot_pending[5]``
+pin up to 72 nm from that pin's own stub, then climbs to M5 and comes down on
+its own track. The raw abstract merged both pieces into one obstruction, and
+``flow/abstract_pins.py`` grew the ``slot_pending[5]`` pin over all of it:
+
+.. code-block:: text
+
+   raw abstract   PIN slot_pending[5]   RECT 218.562 132.912 218.646 132.936
+                  OBS M4                RECT 218.405 132.912 218.646 132.936
+   abstract       PIN slot_pending[5]   RECT 218.405 132.912 218.646 132.936
+
+The sign-off traces the top's metal to the slice's pins from the abstract,
+so the pin joined the other net's metal under it. A top router may also
+connect anywhere on a pin, so the abstract was wrong for any user.
+
+The view step now writes the metal of every net within 2 um of the slice's
+edges, and the abstract script grows a pin over its own wire only. An
+obstruction that also holds other nets' metal is replaced by that metal,
+which keeps the gap that the slice's router left, and the script stops if a
+grown pin overlaps another net's metal (072ae42). It split exactly seven
+obstructions, one at each of the seven pins of each slice:
+
+.. code-block:: text
+
+   731 signal pin shapes, 236 grown along their own wire, 700 obstructions dropped, 7 split between nets
+
+DRC at the slice edges
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ten V4 spacing markers lie at the slices' east edges (x = 238.8 to
+238.9 um, the edge at 238.95 um), where the top's router drops its V4 vias on
+the slice pins. The abstract holds no cut layers, so the router could not see
+the slice's own V4 cuts beside them. The abstract now also holds the slice's
+cuts within 1 um of its edges as obstructions on V2 to V5, 10,351 of them
+(d049845). The M3 corner marker at (20.37, 291.74 um) lies 0.07 um inside
+slice 1's west edge and has not been looked at yet. The deck ran on 782 of
+3,906 windows, so more of both kinds may lie in the others.
+
+IR drop
+~~~~~~~
+
+At the virus power the top's grid drops 1.98% of VDD at slice 6, against its
+share of 1.9%. The own check at 1.25 times the virus power reads 2.43% at
+d63d613 against the whole limit of 3%, so the split of the limit between the
+levels, not the total, is what fails. The straps over slice 6 are the next
+change.
+
+What the fixes cost
+~~~~~~~~~~~~~~~~~~~
+
+Each change to the abstract moves the top's placement and tree, and the
+cluster's closure did not hold:
+
+==================================  =========  ===========  ===========  ===========
+Figure                              e9a7d32    072ae42      d049845      e3422a1
+==================================  =========  ===========  ===========  ===========
+Flow setup at SS after the ECO      +2.09 ps   -9.17 ps     -24.44 ps    -8.66 ps
+Flow hold after the ECO             +2.90 ps   +3.79 ps     +3.77 ps     +3.77 ps
+Router violations after the ECO     0          0            0            0
+Flat timing, setup at SS            +4.14 ps   -9.65 ps     not run      -2.74 ps
+Flat timing, hold at FF             -0.33 ps   -14.08 ps    not run      -12.12 ps
+Port registers outside 37 ps (SS)   0          305          not run      310
+==================================  =========  ===========  ===========  ===========
+
+At 072ae42 the tree put slice 0's port registers 33 ps after the other
+slices' at SS, so its output paths into the crossbar failed setup
+(``u_slice_0/flush_req[1]`` to ``u_xbar.ingress_request[0]``, -9.2 ps) and
+hold at the top's inputs from it failed in flat timing. A tree skew target of
+40 ps in place of 120 ps (bf74901) left the builder no skew for timing and
+gave -41.4 ps after the ECO, so it was reverted. At d049845, where the cuts
+changed only the detailed routes, the ECO's own repair read +15 ps on the
+global routes of the nets that it changed and -24.4 ps once those were routed
+and extracted, at ``u_xbar.g_channel[3].crossbar_q[177]``. A second round
+of the ECO now resizes cells on the extracted wires of the first round and
+routes again (e3422a1). It resized seven cells and took the cluster to
+-8.66 ps (TNS -13.0 ps), with ``u_slice_0/flush_req[1]`` to
+``u_xbar.ingress_request[0]`` the worst path again. Its flat hold miss lies
+at the write channel outputs (``wch2_data[112]``, -12.1 ps), whose hold counts
+from the mean arrival that slice 0's late registers pull later. Each column is
+one ``make BLOCK=rbf_cluster gds`` run of its commit, and the flat and skew
+figures come from ``make flat-timing clock-skew`` on the same build.
+
+The slice's own layout did not change in any of these builds: its filled DEF
+is byte for byte that of the build of b124189.
+
 Second whole run of 2893aa6
 ---------------------------
 

@@ -11,41 +11,44 @@ with 80 SRAM macros.
 
 ![Placed cluster, slices on the west, spine on the east](runs/rbf_cluster.4_place.png)
 
-**Status: not signed off.** The flow of commit `d63d613` extracts every
-routed stage as the sign-off does, and on one build of it the slice's whole
-sign-off run ends in **SIGNOFF PASS**: all 27 checks that apply pass. A
-clean-clone CI of `35a3a38`, whose flow is that of `d63d613`, passed and gave
-the same figures. The cluster has no whole sign-off run that ended: of the two
-whole runs of `2893aa6`, the first was stopped in DRC for time and the
-second ended in DRC when the machine ran out of memory. A partial run of the timing checks on the cluster of
-`d63d613` passes electrical and meets hold at every corner, and setup misses
-by 0.8 ps at one fill input at SS, as listed in `signoff/pending`. The runs
-are recorded in [runs/extraction.rst](runs/extraction.rst),
-[runs/slice-closure.rst](runs/slice-closure.rst) and
-[runs/cluster-signoff.rst](runs/cluster-signoff.rst). The RTL is frozen at
-commit `1ab5611`.
-[runs/](runs/README.rst) has the run table and a record of each run that
-decided something; the figures below name their run.
+**Status: not signed off.** The slice's whole sign-off run on one build of
+commit `d63d613` ends in **SIGNOFF PASS**: all 27 checks that apply pass. The
+cluster's first whole run on this flow, on a clean-clone build of `b124189`
+(flow of `d63d613`), found three faults that no earlier run had judged: 56 LVS
+shorts and 10 V4 spacing markers at the slice pins, both from the slice's
+abstract, and a VDD drop of 1.98% at the top against its share of 1.9%. Setup
+missed by 0.8 ps at one fill input, as listed. The abstract is corrected from
+`072ae42` and `d049845` on, and the fill inputs' hold cells are stepped down
+in the ECO from `e9a7d32` on, but the corrected abstract moved the top's
+placement and clock tree: at `e3422a1` slice 0's port registers arrive 33 ps
+after the other slices', and the flow reads -8.7 ps at SS. None of these
+changes has been judged by the sign-off yet. The runs are recorded in
+[runs/cluster-signoff.rst](runs/cluster-signoff.rst),
+[runs/fill-inputs.rst](runs/fill-inputs.rst),
+[runs/extraction.rst](runs/extraction.rst) and
+[runs/slice-closure.rst](runs/slice-closure.rst). The RTL is frozen at commit
+`1ab5611`. [runs/](runs/README.rst) has the run table and a record of each
+run that decided something; the figures below name their run.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 740.7 ps (1.35 GHz) | slice: setup +18.8 ps, hold +10.2 ps at every corner and mode; cluster: setup -0.8 ps at SS at one fill input, every other endpoint met, hold +3.2 ps at FF | slice whole sign-off at `d63d613`; cluster partial run (slack) at `d63d613` |
+| Core clock at SS, 0.63 V, 100 C | 740.7 ps (1.35 GHz) | slice: setup +18.8 ps, hold +10.2 ps at every corner and mode; cluster: setup -0.8 ps at SS at one fill input, every other endpoint and mode met, hold +3.2 ps at FF; at `e3422a1` the flow reads -8.7 ps | slice whole sign-off at `d63d613`; cluster whole run at `b124189`; flow at `e3422a1` |
 | Line rate at L = 8 (`line_interval_x100 * lanes`) | at most 1600 | 1600 (200 x 8) | bench `test=rate`, in the slice's whole sign-off at `d63d613` |
 | Line rate at L = 2 to 8 | 16/L cycles a line | 800, 533, 400, 319, 266, 228, 200 (x 100) | `tests/lane_rate.sh` (`runs/record-channel.rst`) |
 | Flush latency from command acceptance | at most 17 cycles | 16 | bench `test=latency`, in the slice's whole sign-off at `d63d613` |
 | Cells a partition | about 38,000 | 35,847 (synthesis) | slice whole sign-off at `d63d613` |
-| Cells of the top's own logic | about 20,000 | 30,254 (synthesis) | flow at `d63d613` |
+| Cells of the top's own logic | about 20,000 | 30,254 (synthesis) | flow at `e3422a1` |
 | Partition utilization | 63% | 61.0% at the floorplan, 63.8% routed and filled | own check `partition-outline` at `d63d613` |
 | Partition outline | 1.5:1 wide | 218.65 x 145.26 um (1.505:1) | own check `partition-outline` at `d63d613` |
 | Top channels between slices | at most 12 um | 10.26 um | own check `slice-channels` at `d63d613`, and the floorplan check in CI |
-| Skew in a partition | 60 ps | 39.8 ps at SS, 27.9 ps at FF, in every slice of the cluster | own check `clock-skew` at `d63d613` |
-| Skew across the cluster | 120 ps | 53.4 ps at SS, 43.1 ps at FF | own check `clock-skew` at `d63d613` |
-| Port registers within 37 ps of the mean arrival | every corner | all 11,656 of the cluster inside, the worst at 24.5 ps (SS) and 21.8 ps (FF); the slice's own 763 within 17.6 ps | own check `clock-skew` at `d63d613`; slice whole sign-off (clocks) at `d63d613` |
-| SLVT share of cells | at most 32% | slice 2.7%, top 15.8%, cluster 5.0% | own check `vt-share` at `d63d613` |
+| Skew in a partition | 60 ps | 39.8 ps at SS, 27.9 ps at FF, in every slice of the cluster | own check `clock-skew` at `e3422a1` |
+| Skew across the cluster | 120 ps | 88.9 ps at SS, 68.0 ps at FF (53.4 and 43.1 ps at `d63d613`) | own check `clock-skew` at `e3422a1` |
+| Port registers within 37 ps of the mean arrival | every corner | 310 of the cluster's 11,656 outside at SS (worst +45.1 ps) and 3 at FF, all in slice 0; at `d63d613` all inside, the worst at 24.5 ps; the slice's own 763 within 17.6 ps | own check `clock-skew` at `e3422a1` and `d63d613`; slice whole sign-off (clocks) at `d63d613` |
+| SLVT share of cells | at most 32% | slice 2.7%, top 15.7%, cluster 5.1% | own check `vt-share` at `e3422a1` |
 | Static IR at 1.25 x virus power | at most 3% a rail | VDD 2.43% and VSS 2.18% of 0.63 V (15.3 and 13.8 mV, of which 3.0 and 3.2 mV inside the slice) | own check `ir-drop` at `d63d613`, on the project's own power from the virus run's activity |
-| Static IR at the virus power, per level | 1.9% top, 0.5% slice | slice 0.34% (2.39 mV); cluster not judged yet | slice whole sign-off (ir) at `d63d613` |
+| Static IR at the virus power, per level | 1.9% top, 0.5% slice | slice 0.34% (2.39 mV); cluster VDD 1.98% (13.9 mV at slice 6), VSS within its share | slice whole sign-off (ir) at `d63d613`; cluster whole run (ir) at `b124189` |
 | Power on the virus run | reported | slice 78.4 mW (TT); cluster: the top's cells 38.7 mW, with 78.2 mW given to each slice | slice whole sign-off at `d63d613`; cluster partial run (power) at `2893aa6` |
 
 The IR limit is shared as the plan derives it: 3% at 1.25 times the virus
@@ -65,18 +68,20 @@ Closed:
 - RTL freeze at `1ab5611` ([runs/rtl-freeze.rst](runs/rtl-freeze.rst)); coverage runs in CI from here on.
 - Both levels placed, with clock trees, routed with no router violation, through the ECO stage to filled GDS, the cluster's merged with the slice's; the slice's hand-off views (LEF, Liberty at SS, TT and FF, one corner a session).
 - The slice: SIGNOFF PASS in its whole sign-off run on one build of `d63d613` ([runs/slice-closure.rst](runs/slice-closure.rst)).
-- The routed stages' parasitics come from the same extraction as the sign-off's, so the flow's slack now reads within about 2 ps of the sign-off's ([runs/extraction.rst](runs/extraction.rst)).
-- The project's own checks of skew (every port register within 37 ps), outline, channels, SLVT share and IR drop at 1.25 times the virus power pass at `d63d613` (`make checks`); each is seen to fail on a planted fault (`make checks-negative`).
+- The cluster: one whole sign-off run that ended, on the build of `b124189`; every miss that it found is listed in `signoff/pending` ([runs/cluster-signoff.rst](runs/cluster-signoff.rst)).
+- The routed stages' parasitics come from the same extraction as the sign-off's ([runs/extraction.rst](runs/extraction.rst)).
+- The project's own checks of skew, outline, channels, SLVT share and IR drop at 1.25 times the virus power (`make checks`); each is seen to fail on a planted fault (`make checks-negative`).
 - Scan shift through every chain of both levels (`make scan-shift`), the four-state reset check, and equivalence of the last netlist of each level with the RTL in CI.
 
 Open (listed in `signoff/pending`; the project's own checks under keys without a colon):
 
-- The cluster's whole sign-off run. The two whole runs of `2893aa6` ended in DRC, the first stopped for time and the second when the machine ran out of memory while other runs shared it ([runs/cluster-signoff.rst](runs/cluster-signoff.rst)). Its DRC alone needs about three to four and a half hours here, so a whole run needs the machine to itself for most of a working day. On `d63d613` the partial run judged electrical (pass), slack (one miss, below) and power (pass); routing, DRC, LVS, IR, clocks, SDC, constrained endpoints and exceptions have not been judged there, and a run of the LVS check alone was stopped at 26.7 GB to keep the timing run within memory.
-- Cluster setup at SS: -0.8 ps at one fill input (`fill2_data[4]`), which the flow reads at +0.4 ps. A fill input carries the hold cells that the FF corner needs (hold +3.2 ps there), so setup at SS has no room, and a shift of 3.3 ps in the input budget's reference register between two builds moved this endpoint from +2.8 to -0.8 ps.
-- Flat timing with all eight slices' parasitics: setup at SS -2.8 ps at one write-channel output, and hold at FF -0.2 ps at five fill inputs of slice 7.
-- The paths from a slice's east pins to the spine's middle, in one cycle, still decide the cluster's slack after the ECO; they want a register stage beside each slice, which is an RTL change ([runs/cluster-trials.rst](runs/cluster-trials.rst)).
-- Six mutants of the slice survive the bench (four of 30, two of 20 in control logic, listed in [runs/signoff-rbf_slice.txt](runs/signoff-rbf_slice.txt)); the limits are met, and they still want better tests.
-- CI holds the cluster to its own routed reports (`tests/routed_gate.py`), since a whole sign-off run of the cluster takes far longer than CI's time.
+- LVS and DRC at the slice pins. The whole run of `b124189` found 56 shorts, where abstract pins had grown over the ends of other nets' wires, and 10 V4 spacing markers beside the slices' own cuts, which the abstract did not hold. The abstract takes each pin's own wire only from `072ae42` on and holds the slice's cuts near its edges from `d049845` on; neither is judged by the sign-off yet. One M3 corner marker inside slice 1's west edge is not explained yet.
+- IR drop at the top: 1.98% of VDD at slice 6 against the top's share of 1.9%, at the virus power.
+- Cluster timing. The whole run of `b124189` missed setup by 0.8 ps at one fill input. The ECO now steps the fill inputs' hold cells down ([runs/fill-inputs.rst](runs/fill-inputs.rst)) and repairs cell sizes again on its own routed wires, but the corrected abstract moved the top's placement and tree: at `e3422a1` the flow reads -8.7 ps from slice 0 into the crossbar, slice 0's port registers sit up to 45 ps from the mean arrival at SS, and flat timing reads -2.7 ps setup and -12.1 ps hold at the write channel outputs.
+- The paths from a slice's east pins to the crossbar, in one cycle, decide the cluster's slack in every build; they want a register stage beside each slice, which is an RTL change ([runs/cluster-trials.rst](runs/cluster-trials.rst)).
+- The cluster's routing check had found markers in the first of its strips of the die when this record was made (see [runs/cluster-signoff.rst](runs/cluster-signoff.rst)).
+- Slice mutants: of the six survivors, two now have cases (25 is caught, 102 is caught when one slice carries it but not in all eight at once), three do not show at the ports and one is open ([runs/mutant-survivors.rst](runs/mutant-survivors.rst)). The sign-off's mutant check has not been run on the new cases.
+- CI holds the cluster to its own routed reports (`tests/routed_gate.py`), since a whole sign-off run of the cluster takes about five hours here.
 
 ## Using the repository
 
