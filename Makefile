@@ -149,7 +149,7 @@ $(BUILD)/views/rbf_slice.slow.lib: $(BUILD)/$(VIEW_STAGE).odb flow/views.tcl flo
 	VIEW_CORNER=typical $(call PNR_RUN,flow/views.tcl,$(BUILD)/logs/views.typical.log) > /dev/null
 	VIEW_CORNER=fast $(call PNR_RUN,flow/views.tcl,$(BUILD)/logs/views.fast.log) > /dev/null
 	$(PYTHON_EXE) flow/abstract_pins.py $(BUILD)/views/rbf_slice.raw.lef $(BUILD)/views/rbf_slice.lef --tech $(TECH_LEF) \
-	  --edge-metal $(BUILD)/views/rbf_slice.edge_metal.tsv
+	  --edge-metal $(BUILD)/views/rbf_slice.edge_metal.tsv --closed-layers M1 M2 M3
 $(BUILD)/views/rbf_slice.fast.lib $(BUILD)/views/rbf_slice.typical.lib $(BUILD)/views/rbf_slice.lef: $(BUILD)/views/rbf_slice.slow.lib
 else
 build/rbf_slice/views/rbf_slice.slow.lib: FORCE

@@ -94,6 +94,7 @@ def main():
     parser.add_argument("--tech", required=True, help="technology LEF, for each layer's direction")
     parser.add_argument("--edge-metal", required=True, help="every net's metal near the block's edges")
     parser.add_argument("--edge-detail", type=float, default=1.0, help="depth of the drawn shapes at the edges, um")
+    parser.add_argument("--closed-layers", nargs="*", default=[], help="layers blocked over the whole block")
     args = parser.parse_args()
     horizontal, cut_layers = directions(args.tech)
     metal = EdgeMetal(args.edge_metal)
@@ -199,6 +200,11 @@ def main():
             if other_layer == layer and pin_owner[other] != pin_owner[number] and overlaps(rect, other_rect):
                 raise SystemExit(f"pins {pin_owner[number]} and {pin_owner[other]} overlap on {layer}")
 
+    # Below the pins' layers the block is closed: in the gaps of the drawn
+    # shapes at the edge, the top's router ran M2 and M3 up to 90 nm into
+    # slice 1 and left an M3 corner 20 nm from the slice's own (M3.S.6 at
+    # 20.37, 291.74 in the GDS of b124189), a rule that the router does not
+    # hold.
     # The abstract holds no cut layers, so the top's router put vias on the
     # east pins next to the block's own vias (10 of V4.S.1-2-3 in the GDS of
     # b124189). The block's cuts near the edges go in as obstructions, apart
@@ -218,6 +224,9 @@ def main():
     for n, line in enumerate(lines):
         index = n - obstruction
         if n == obstruction_end:
+            for layer in args.closed_layers:
+                kept.append(f"    LAYER {layer} ;")
+                kept.append(f"     RECT  0 0 {width:g} {height:g} ;")
             for layer, rects in cuts.items():
                 kept.append(f"    LAYER {layer} ;")
                 kept.extend("     RECT  " + " ".join(f"{value:g}" for value in rect) + " ;" for rect in rects)
