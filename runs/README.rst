@@ -90,13 +90,20 @@ e3422a1  cluster  cts        -77.3   -2,188    +5.7   n/a       n/a  9,631 (69.3
 e3422a1  cluster  groute     -27.0   -27,667   +0.8   3,178     n/a  11,538 (69.8%)
 e3422a1  cluster  route      -29.3   -9,262    +3.3   n/a       0    11,538 (69.8%)
 e3422a1  cluster  eco        -8.7    -13       +3.8   n/a       0    11,568 (69.8%)
+680005f  cluster  synth      n/a     n/a       n/a    n/a       n/a  30,254 cells
+680005f  cluster  place      -30.9   -87       +22.8  n/a       n/a  8,740 (69.1%)
+680005f  cluster  cts        -0.0    -0        +3.7   n/a       n/a  9,959 (69.4%)
+680005f  cluster  groute     -7.4    -971      +2.2   25        n/a  11,054 (69.7%)
+680005f  cluster  route      -17.1   -3,056    -7.5   n/a       0    11,054 (69.7%)
+680005f  cluster  eco        +12.7   0         +3.7   n/a       0    11,225 (69.8%)
 =======  =======  =========  ======  ========  =====  ========  ===  ===============
 
-The rows of commit e3422a1 come from one ``make BLOCK=rbf_cluster gds`` run
-of a worktree whose slice build is that of d63d613 (the slice's filled DEF
-is the same byte for byte). The slice abstract changed at 072ae42 and
-d049845 (``cluster-signoff.rst``), which moved the top's placement and tree,
-and the ECO has a second round of cell sizing on its own routed wires.
+The rows of commits e3422a1 and 680005f come from one ``make BLOCK=rbf_cluster
+gds`` run each, of a worktree whose slice build is that of d63d613 (the
+slice's filled DEF is the same byte for byte). The slice abstract changed at 072ae42 and
+d049845 and 680005f (``cluster-signoff.rst``), which moved the top's placement
+and tree each time, and the ECO has a second round of cell sizing on its own
+routed wires.
 
 The rows of commit d63d613 come from the clean-clone ``make ci`` of 35a3a38,
 whose flow is that of d63d613. From this commit on, slack after routing is
@@ -182,7 +189,7 @@ Pictures
 
 ``rbf_slice.4_place.png`` is drawn from the placed DEF of the 9035d74 run by
 ``make image BLOCK=rbf_slice IMAGE_WIDTH=600``, which runs ``flow/image.tcl``.
-``rbf_cluster.4_place.png`` is the placed cluster of the d63d613 build
+``rbf_cluster.4_place.png`` is the placed cluster of the 680005f build
 (``IMAGE_WIDTH=400``): the band of ingress and input registers beside each
 slice, and the crossbar at mid-height.
 ``rbf_slice.6_final.png`` is the routed and filled slice of the d63d613 build

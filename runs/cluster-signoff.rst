@@ -82,16 +82,16 @@ What the fixes cost
 Each change to the abstract moves the top's placement and tree, and the
 cluster's closure did not hold:
 
-==================================  =========  ===========  ===========  ===========
-Figure                              e9a7d32    072ae42      d049845      e3422a1
-==================================  =========  ===========  ===========  ===========
-Flow setup at SS after the ECO      +2.09 ps   -9.17 ps     -24.44 ps    -8.66 ps
-Flow hold after the ECO             +2.90 ps   +3.79 ps     +3.77 ps     +3.77 ps
-Router violations after the ECO     0          0            0            0
-Flat timing, setup at SS            +4.14 ps   -9.65 ps     not run      -2.74 ps
-Flat timing, hold at FF             -0.33 ps   -14.08 ps    not run      -12.12 ps
-Port registers outside 37 ps (SS)   0          305          not run      310
-==================================  =========  ===========  ===========  ===========
+==================================  =========  =========  =========  =========  =========
+Figure                              e9a7d32    072ae42    d049845    e3422a1    680005f
+==================================  =========  =========  =========  =========  =========
+Flow setup at SS after the ECO      +2.09 ps   -9.17 ps   -24.44 ps  -8.66 ps   +12.68 ps
+Flow hold after the ECO             +2.90 ps   +3.79 ps   +3.77 ps   +3.77 ps   +3.65 ps
+Router violations after the ECO     0          0          0          0          0
+Flat timing, setup at SS            +4.14 ps   -9.65 ps   not run    -2.74 ps   -11.97 ps
+Flat timing, hold at FF             -0.33 ps   -14.08 ps  not run    -12.12 ps  -6.43 ps
+Port registers outside 37 ps (SS)   0          305        not run    310        0
+==================================  =========  =========  =========  =========  =========
 
 At 072ae42 the tree put slice 0's port registers 33 ps after the other
 slices' at SS, so its output paths into the crossbar failed setup
@@ -110,6 +110,18 @@ at the write channel outputs (``wch2_data[112]``, -12.1 ps), whose hold counts
 from the mean arrival that slice 0's late registers pull later. Each column is
 one ``make BLOCK=rbf_cluster gds`` run of its commit, and the flat and skew
 figures come from ``make flat-timing clock-skew`` on the same build.
+
+The M3 corner marker lay where the top's router had run M2 and M3 up to
+90 nm into slice 1, in a gap between the drawn shapes at its west edge, and
+left an M3 corner 20 nm from the slice's own. Every signal pin of the slice is
+on M4 to M6, so the abstract now closes M1 to M3 over the whole slice
+(680005f). That moved the top's placement once more, and this time the tree
+came out balanced: every port register lies within 30.1 ps of the mean arrival
+at SS and 29.1 ps at FF, the flow reads +12.68 ps of setup after the ECO, its
+worst endpoints being fill inputs at +12.7 to +14.0 ps, and the first global
+routing pass left an overflow of 25. Flat timing still fails, at the
+write channel outputs (-12.0 ps) and at the fill2 inputs (-6.4 ps hold), and
+the cause of its difference from the cluster's own timing is not yet found.
 
 The slice's own layout did not change in any of these builds: its filled DEF
 is byte for byte that of the build of b124189.

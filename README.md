@@ -15,15 +15,15 @@ with 80 SRAM macros.
 commit `d63d613` ends in **SIGNOFF PASS**: all 27 checks that apply pass. The
 cluster's first whole run on this flow, on a clean-clone build of `b124189`
 (flow of `d63d613`), found three faults that no earlier run had judged: 56 LVS
-shorts and 10 V4 spacing markers at the slice pins, both from the slice's
-abstract, and a VDD drop of 1.98% at the top against its share of 1.9%. Setup
-missed by 0.8 ps at one fill input, as listed. The abstract is corrected from
-`072ae42` and `d049845` on, and the fill inputs' hold cells are stepped down
-in the ECO from `e9a7d32` on, but the corrected abstract moved the top's
-placement and clock tree: at `e3422a1` slice 0's port registers arrive 33 ps
-after the other slices', and the flow reads -8.7 ps at SS. None of these
-changes has been judged by the sign-off yet. The runs are recorded in
-[runs/cluster-signoff.rst](runs/cluster-signoff.rst),
+shorts and 11 DRC markers at the slice pins, all from the slice's abstract,
+and a VDD drop of 1.98% at the top against its share of 1.9%. Setup missed by
+0.8 ps at one fill input, as listed. The abstract is corrected from `072ae42`,
+`d049845` and `680005f` on, and the ECO steps the fill inputs' hold cells down
+and resizes cells again on its own routed wires. On the build of `680005f` the
+flow reads setup +12.7 ps and hold +3.7 ps with no router violation, and every
+port register lies within 30.1 ps of the mean arrival, but none of these
+changes has been judged by the sign-off yet, and flat timing fails. The runs
+are recorded in [runs/cluster-signoff.rst](runs/cluster-signoff.rst),
 [runs/fill-inputs.rst](runs/fill-inputs.rst),
 [runs/extraction.rst](runs/extraction.rst) and
 [runs/slice-closure.rst](runs/slice-closure.rst). The RTL is frozen at commit
@@ -34,19 +34,19 @@ run that decided something; the figures below name their run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 740.7 ps (1.35 GHz) | slice: setup +18.8 ps, hold +10.2 ps at every corner and mode; cluster: setup -0.8 ps at SS at one fill input, every other endpoint and mode met, hold +3.2 ps at FF; at `e3422a1` the flow reads -8.7 ps | slice whole sign-off at `d63d613`; cluster whole run at `b124189`; flow at `e3422a1` |
+| Core clock at SS, 0.63 V, 100 C | 740.7 ps (1.35 GHz) | slice: setup +18.8 ps, hold +10.2 ps at every corner and mode; cluster: setup -0.8 ps at SS at one fill input, every other endpoint and mode met, hold +3.2 ps at FF; at `680005f` the flow reads setup +12.7 ps and hold +3.7 ps | slice whole sign-off at `d63d613`; cluster whole run at `b124189`; flow at `680005f` |
 | Line rate at L = 8 (`line_interval_x100 * lanes`) | at most 1600 | 1600 (200 x 8) | bench `test=rate`, in the slice's whole sign-off at `d63d613` |
 | Line rate at L = 2 to 8 | 16/L cycles a line | 800, 533, 400, 319, 266, 228, 200 (x 100) | `tests/lane_rate.sh` (`runs/record-channel.rst`) |
 | Flush latency from command acceptance | at most 17 cycles | 16 | bench `test=latency`, in the slice's whole sign-off at `d63d613` |
 | Cells a partition | about 38,000 | 35,847 (synthesis) | slice whole sign-off at `d63d613` |
-| Cells of the top's own logic | about 20,000 | 30,254 (synthesis) | flow at `e3422a1` |
+| Cells of the top's own logic | about 20,000 | 30,254 (synthesis) | flow at `680005f` |
 | Partition utilization | 63% | 61.0% at the floorplan, 63.8% routed and filled | own check `partition-outline` at `d63d613` |
 | Partition outline | 1.5:1 wide | 218.65 x 145.26 um (1.505:1) | own check `partition-outline` at `d63d613` |
 | Top channels between slices | at most 12 um | 10.26 um | own check `slice-channels` at `d63d613`, and the floorplan check in CI |
-| Skew in a partition | 60 ps | 39.8 ps at SS, 27.9 ps at FF, in every slice of the cluster | own check `clock-skew` at `e3422a1` |
-| Skew across the cluster | 120 ps | 88.9 ps at SS, 68.0 ps at FF (53.4 and 43.1 ps at `d63d613`) | own check `clock-skew` at `e3422a1` |
-| Port registers within 37 ps of the mean arrival | every corner | 310 of the cluster's 11,656 outside at SS (worst +45.1 ps) and 3 at FF, all in slice 0; at `d63d613` all inside, the worst at 24.5 ps; the slice's own 763 within 17.6 ps | own check `clock-skew` at `e3422a1` and `d63d613`; slice whole sign-off (clocks) at `d63d613` |
-| SLVT share of cells | at most 32% | slice 2.7%, top 15.7%, cluster 5.1% | own check `vt-share` at `e3422a1` |
+| Skew in a partition | 60 ps | 39.8 ps at SS, 27.9 ps at FF, in every slice of the cluster | own check `clock-skew` at `680005f` |
+| Skew across the cluster | 120 ps | 63.8 ps at SS, 60.8 ps at FF | own check `clock-skew` at `680005f` |
+| Port registers within 37 ps of the mean arrival | every corner | all 11,656 of the cluster inside, the worst at 30.1 ps (SS) and 29.1 ps (FF); the slice's own 763 within 17.6 ps | own check `clock-skew` at `680005f`; slice whole sign-off (clocks) at `d63d613` |
+| SLVT share of cells | at most 32% | slice 2.7%, top 10.0%, cluster 4.0% | own check `vt-share` at `680005f` |
 | Static IR at 1.25 x virus power | at most 3% a rail | VDD 2.43% and VSS 2.18% of 0.63 V (15.3 and 13.8 mV, of which 3.0 and 3.2 mV inside the slice) | own check `ir-drop` at `d63d613`, on the project's own power from the virus run's activity |
 | Static IR at the virus power, per level | 1.9% top, 0.5% slice | slice 0.34% (2.39 mV); cluster VDD 1.98% (13.9 mV at slice 6), VSS within its share | slice whole sign-off (ir) at `d63d613`; cluster whole run (ir) at `b124189` |
 | Power on the virus run | reported | slice 78.4 mW (TT); cluster: the top's cells 38.7 mW, with 78.2 mW given to each slice | slice whole sign-off at `d63d613`; cluster partial run (power) at `2893aa6` |
@@ -75,9 +75,9 @@ Closed:
 
 Open (listed in `signoff/pending`; the project's own checks under keys without a colon):
 
-- LVS and DRC at the slice pins. The whole run of `b124189` found 56 shorts, where abstract pins had grown over the ends of other nets' wires, and 10 V4 spacing markers beside the slices' own cuts, which the abstract did not hold. The abstract takes each pin's own wire only from `072ae42` on and holds the slice's cuts near its edges from `d049845` on; neither is judged by the sign-off yet. One M3 corner marker inside slice 1's west edge is not explained yet.
+- LVS and DRC at the slice pins. The whole run of `b124189` found 56 shorts, where abstract pins had grown over the ends of other nets' wires, 10 V4 spacing markers beside the slices' own cuts, which the abstract did not hold, and one M3 corner marker where the top's router had run into slice 1. From `680005f` on the abstract takes each pin's own wire only, holds the slice's cuts near its edges and closes M1 to M3; none of this is judged by the sign-off yet.
 - IR drop at the top: 1.98% of VDD at slice 6 against the top's share of 1.9%, at the virus power.
-- Cluster timing. The whole run of `b124189` missed setup by 0.8 ps at one fill input. The ECO now steps the fill inputs' hold cells down ([runs/fill-inputs.rst](runs/fill-inputs.rst)) and repairs cell sizes again on its own routed wires, but the corrected abstract moved the top's placement and tree: at `e3422a1` the flow reads -8.7 ps from slice 0 into the crossbar, slice 0's port registers sit up to 45 ps from the mean arrival at SS, and flat timing reads -2.7 ps setup and -12.1 ps hold at the write channel outputs.
+- Cluster timing. The whole run of `b124189` missed setup by 0.8 ps at one fill input. The flow of `680005f` reads +12.7 ps ([runs/fill-inputs.rst](runs/fill-inputs.rst), [runs/cluster-signoff.rst](runs/cluster-signoff.rst)), not yet judged by the sign-off. Flat timing with all eight slices' parasitics fails there, by 12.0 ps of setup at the write channel outputs and 6.4 ps of hold at the fill2 inputs, and the cause of the setup difference is not yet found. Each change of the slice abstract moved the top's placement and tree, and the cluster's slack between -24.4 and +12.7 ps with it.
 - The paths from a slice's east pins to the crossbar, in one cycle, decide the cluster's slack in every build; they want a register stage beside each slice, which is an RTL change ([runs/cluster-trials.rst](runs/cluster-trials.rst)).
 - The cluster's routing check had found markers in the first of its strips of the die when this record was made (see [runs/cluster-signoff.rst](runs/cluster-signoff.rst)).
 - Slice mutants: of the six survivors, two now have cases (25 is caught, 102 is caught when one slice carries it but not in all eight at once), three do not show at the ports and one is open ([runs/mutant-survivors.rst](runs/mutant-survivors.rst)). The sign-off's mutant check has not been run on the new cases.
