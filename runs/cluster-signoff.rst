@@ -55,6 +55,13 @@ obstructions, one at each of the seven pins of each slice:
 
    731 signal pin shapes, 236 grown along their own wire, 700 obstructions dropped, 7 split between nets
 
+With a wire of a made-up net planted in the edge metal under the
+``slot_pending[5]`` pin, the script stopped as it should:
+
+.. code-block:: text
+
+   pin slot_pending[5] grew over metal of planted_net on M4
+
 DRC at the slice edges
 ~~~~~~~~~~~~~~~~~~~~~~
 
