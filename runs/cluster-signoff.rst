@@ -74,6 +74,20 @@ cuts within 1 um of its edges as obstructions on V2 to V5, 10,351 of them
 slice 1's west edge and has not been looked at yet. The deck ran on 782 of
 3,906 windows, so more of both kinds may lie in the others.
 
+Routing check
+~~~~~~~~~~~~~
+
+The routing check runs the router's own checker on the whole die in strips,
+one at a time, after the DRC windows. Its first strip (x under 14.4 um, the
+fill pins) had 9 markers and its second (14.4 to 102.8 um) 94: 76 end-of-line
+keep-outs, most at the slices' west pins (``u_slice_0`` at x = 20.7 um, as
+in the first run of 578c2f2 at the east pins), 14 metal spacing and 3
+end-of-line spacing near x = 15 um, one corner spacing and one minimum width
+at the fill pin ``fill1_data[189]``. The flow's own router reported no
+violation after routing and after the ECO, and the difference has not been
+looked into yet. The third strip had not been judged when this record was
+made.
+
 IR drop
 ~~~~~~~
 

@@ -68,7 +68,6 @@ Closed:
 - RTL freeze at `1ab5611` ([runs/rtl-freeze.rst](runs/rtl-freeze.rst)); coverage runs in CI from here on.
 - Both levels placed, with clock trees, routed with no router violation, through the ECO stage to filled GDS, the cluster's merged with the slice's; the slice's hand-off views (LEF, Liberty at SS, TT and FF, one corner a session).
 - The slice: SIGNOFF PASS in its whole sign-off run on one build of `d63d613` ([runs/slice-closure.rst](runs/slice-closure.rst)).
-- The cluster: one whole sign-off run that ended, on the build of `b124189`; every miss that it found is listed in `signoff/pending` ([runs/cluster-signoff.rst](runs/cluster-signoff.rst)).
 - The routed stages' parasitics come from the same extraction as the sign-off's ([runs/extraction.rst](runs/extraction.rst)).
 - The project's own checks of skew, outline, channels, SLVT share and IR drop at 1.25 times the virus power (`make checks`); each is seen to fail on a planted fault (`make checks-negative`).
 - Scan shift through every chain of both levels (`make scan-shift`), the four-state reset check, and equivalence of the last netlist of each level with the RTL in CI.
@@ -79,7 +78,7 @@ Open (listed in `signoff/pending`; the project's own checks under keys without a
 - IR drop at the top: 1.98% of VDD at slice 6 against the top's share of 1.9%, at the virus power.
 - Cluster timing. The whole run of `b124189` missed setup by 0.8 ps at one fill input. The flow of `680005f` reads +12.7 ps ([runs/fill-inputs.rst](runs/fill-inputs.rst), [runs/cluster-signoff.rst](runs/cluster-signoff.rst)), not yet judged by the sign-off. Flat timing with all eight slices' parasitics fails there, by 12.0 ps of setup at the write channel outputs and 6.4 ps of hold at the fill2 inputs, and the cause of the setup difference is not yet found. Each change of the slice abstract moved the top's placement and tree, and the cluster's slack between -24.4 and +12.7 ps with it.
 - The paths from a slice's east pins to the crossbar, in one cycle, decide the cluster's slack in every build; they want a register stage beside each slice, which is an RTL change ([runs/cluster-trials.rst](runs/cluster-trials.rst)).
-- The cluster's routing check had found markers in the first of its strips of the die when this record was made (see [runs/cluster-signoff.rst](runs/cluster-signoff.rst)).
+- The cluster's whole sign-off run. The run on the build of `b124189` had judged 18 checks when this record was made, after 4 h 50 min: every function, crossing, grid, macro, power, parasitics, electrical and corner check passed, and LVS, DRC and IR failed and setup missed by 0.8 ps, as above. Its routing check had found 103 markers in the first two of its strips of the die (end-of-line keep-outs at the slices' west pins, and spacing near x = 15 um), and its clocks, SDC, constrained-endpoint and exception checks were still running ([runs/cluster-signoff.rst](runs/cluster-signoff.rst), [runs/signoff-rbf_cluster.txt](runs/signoff-rbf_cluster.txt)).
 - Slice mutants: of the six survivors, two now have cases (25 is caught, 102 is caught when one slice carries it but not in all eight at once), three do not show at the ports and one is open ([runs/mutant-survivors.rst](runs/mutant-survivors.rst)). The sign-off's mutant check has not been run on the new cases.
 - CI holds the cluster to its own routed reports (`tests/routed_gate.py`), since a whole sign-off run of the cluster takes about five hours here.
 
