@@ -6,10 +6,14 @@ Whole run of b124189
 
 The whole run, ``signoff run signoff/rbf_cluster.toml --record -j 12``, took
 a clean-clone build of 35a3a38, whose flow is that of d63d613 (main at
-b124189), and shared the machine only with the layout trials below, of up to 3.5 GB each. Its
-largest process held up to 33 GB during the LVS check. The lines that it
-printed are in ``signoff-rbf_cluster.txt``. It failed three checks that no
-earlier run had judged on this flow:
+b124189), and shared the machine with the layout trials below, of up to
+3.5 GB each. Its own process held up to 33 GB during the LVS check and about
+19 GB after it. After 4 h 34 min, while it ran its routing and timing-audit
+checks, a clean-clone CI run was started beside it, and the kernel ended the
+sign-off process for lack of memory. By then it had printed 23 verdicts and
+two N/A lines (``signoff-rbf_cluster.txt``); the routing, clocks, SDC,
+constrained-endpoint, exception, level, goal, fault and record checks had not
+printed. It failed three checks that no earlier run had judged on this flow:
 
 .. code-block:: text
 
@@ -86,7 +90,7 @@ end-of-line spacing near x = 15 um, one corner spacing and one minimum width
 at the fill pin ``fill1_data[189]``. The flow's own router reported no
 violation after routing and after the ECO, and the difference has not been
 looked into yet. The third strip had not been judged when this record was
-made.
+made, and the run ended before it.
 
 IR drop
 ~~~~~~~

@@ -13,8 +13,9 @@ with 80 SRAM macros.
 
 **Status: not signed off.** The slice's whole sign-off run on one build of
 commit `d63d613` ends in **SIGNOFF PASS**: all 27 checks that apply pass. The
-cluster's first whole run on this flow, on a clean-clone build of `b124189`
-(flow of `d63d613`), found three faults that no earlier run had judged: 56 LVS
+cluster's whole run on a clean-clone build of `b124189` (flow of `d63d613`)
+ran 4 h 34 min, until the machine ran out of memory, and found three faults
+that no earlier run had judged: 56 LVS
 shorts and 11 DRC markers at the slice pins, all from the slice's abstract,
 and a VDD drop of 1.98% at the top against its share of 1.9%. Setup missed by
 0.8 ps at one fill input, as listed. The abstract is corrected from `072ae42`,
@@ -78,7 +79,7 @@ Open (listed in `signoff/pending`; the project's own checks under keys without a
 - IR drop at the top: 1.98% of VDD at slice 6 against the top's share of 1.9%, at the virus power.
 - Cluster timing. The whole run of `b124189` missed setup by 0.8 ps at one fill input. The flow of `680005f` reads +12.7 ps ([runs/fill-inputs.rst](runs/fill-inputs.rst), [runs/cluster-signoff.rst](runs/cluster-signoff.rst)), not yet judged by the sign-off. Flat timing with all eight slices' parasitics fails there, by 12.0 ps of setup at the write channel outputs and 6.4 ps of hold at the fill2 inputs, and the cause of the setup difference is not yet found. Each change of the slice abstract moved the top's placement and tree, and the cluster's slack between -24.4 and +12.7 ps with it.
 - The paths from a slice's east pins to the crossbar, in one cycle, decide the cluster's slack in every build; they want a register stage beside each slice, which is an RTL change ([runs/cluster-trials.rst](runs/cluster-trials.rst)).
-- The cluster's whole sign-off run. The run on the build of `b124189` had judged 18 checks when this record was made, after 4 h 50 min: every function, crossing, grid, macro, power, parasitics, electrical and corner check passed, and LVS, DRC and IR failed and setup missed by 0.8 ps, as above. Its routing check had found 103 markers in the first two of its strips of the die (end-of-line keep-outs at the slices' west pins, and spacing near x = 15 um), and its clocks, SDC, constrained-endpoint and exception checks were still running ([runs/cluster-signoff.rst](runs/cluster-signoff.rst), [runs/signoff-rbf_cluster.txt](runs/signoff-rbf_cluster.txt)).
+- The cluster's whole sign-off run. The run on the build of `b124189` was ended by the kernel for lack of memory after 4 h 34 min, when a clean-clone CI run was started beside it. It had printed 23 verdicts: every function, crossing, grid, macro, power, parasitics, electrical and corner check passed, and LVS, DRC and IR failed and setup missed by 0.8 ps, as above. Its routing check had found 103 markers in the first two of its strips of the die (end-of-line keep-outs at the slices' west pins, and spacing near x = 15 um), and its clocks, SDC, constrained-endpoint and exception checks had not printed ([runs/cluster-signoff.rst](runs/cluster-signoff.rst), [runs/signoff-rbf_cluster.txt](runs/signoff-rbf_cluster.txt)). A whole run needs the machine to itself for about six hours.
 - Slice mutants: of the six survivors, two now have cases (25 is caught, 102 is caught when one slice carries it but not in all eight at once), three do not show at the ports and one is open ([runs/mutant-survivors.rst](runs/mutant-survivors.rst)). The sign-off's mutant check has not been run on the new cases.
 - CI holds the cluster to its own routed reports (`tests/routed_gate.py`), since a whole sign-off run of the cluster takes about five hours here.
 
