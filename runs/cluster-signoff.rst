@@ -59,6 +59,17 @@ obstructions, one at each of the seven pins of each slice:
 
    731 signal pin shapes, 236 grown along their own wire, 700 obstructions dropped, 7 split between nets
 
+A run of the LVS check alone on the build of 680005f (``signoff run
+signoff/rbf_cluster.toml --only lvs -j 4``, 35 minutes) passed every item; its
+only failure was the pending row itself:
+
+.. code-block:: text
+
+   FAIL  lvs          7 of 8 items passed, 2115 s
+           fail pending/*: nothing fails under the pending row rbf_cluster:lvs: remove the row
+
+The row has left ``signoff/pending``.
+
 With a wire of a made-up net planted in the edge metal under the
 ``slot_pending[5]`` pin, the script stopped as it should:
 

@@ -19,7 +19,7 @@ that no earlier run had judged: 56 LVS
 shorts and 11 DRC markers at the slice pins, all from the slice's abstract,
 and a VDD drop of 1.98% at the top against its share of 1.9%. Setup missed by
 0.8 ps at one fill input, as listed. The abstract is corrected from `072ae42`,
-`d049845` and `680005f` on, and the ECO steps the fill inputs' hold cells down
+`d049845` and `680005f` on (LVS alone passes on the build of `680005f`), and the ECO steps the fill inputs' hold cells down
 and resizes cells again on its own routed wires. On the build of `680005f` the
 flow reads setup +12.7 ps and hold +3.7 ps with no router violation, and every
 port register lies within 30.1 ps of the mean arrival, but none of these
@@ -75,7 +75,7 @@ Closed:
 
 Open (listed in `signoff/pending`; the project's own checks under keys without a colon):
 
-- LVS and DRC at the slice pins. The whole run of `b124189` found 56 shorts, where abstract pins had grown over the ends of other nets' wires, 10 V4 spacing markers beside the slices' own cuts, which the abstract did not hold, and one M3 corner marker where the top's router had run into slice 1. From `680005f` on the abstract takes each pin's own wire only, holds the slice's cuts near its edges and closes M1 to M3; none of this is judged by the sign-off yet.
+- DRC and routing at the slice pins. The whole run of `b124189` found 10 V4 spacing markers beside the slices' own cuts, which the abstract did not hold, and one M3 corner marker where the top's router had run into slice 1. From `680005f` on the abstract holds the slice's cuts near its edges and closes M1 to M3; DRC has not been judged on it yet. (The 56 LVS shorts of that run, where abstract pins had grown over the ends of other nets' wires, are gone: a run of the LVS check alone on the build of `680005f` passes.)
 - IR drop at the top: 1.98% of VDD at slice 6 against the top's share of 1.9%, at the virus power.
 - Cluster timing. The whole run of `b124189` missed setup by 0.8 ps at one fill input. The flow of `680005f` reads +12.7 ps ([runs/fill-inputs.rst](runs/fill-inputs.rst), [runs/cluster-signoff.rst](runs/cluster-signoff.rst)), not yet judged by the sign-off. Flat timing with all eight slices' parasitics fails there, by 12.0 ps of setup at the write channel outputs and 6.4 ps of hold at the fill2 inputs, and the cause of the setup difference is not yet found. Each change of the slice abstract moved the top's placement and tree, and the cluster's slack between -24.4 and +12.7 ps with it.
 - The paths from a slice's east pins to the crossbar, in one cycle, decide the cluster's slack in every build; they want a register stage beside each slice, which is an RTL change ([runs/cluster-trials.rst](runs/cluster-trials.rst)).
