@@ -458,3 +458,22 @@ The sign-off's clocks check passed, while the project's own skew check
 failed on the port registers. The own check counts the slices' port
 registers at the cluster's mean arrival (6,080 of the 11,656), the command's
 the top's own; the own check's reading is the one listed.
+
+Partial runs on the clean rebuild of fdf17c4
+--------------------------------------------
+
+Both levels were rebuilt from a clean checkout of fdf17c4. The flow reads
++12.68 ps setup and +3.65 ps hold after the ECO, as at 680005f. The slice's
+whole run gives SIGNOFF PASS in 24 min, with setup +18.8 ps and hold +10.2 ps.
+
+A cluster run of the timing, power and IR checks took 2 h. Setup and hold are
+met in every mode at every corner (setup +15.6 ps, hold +4.1 ps), so the
+setup row leaves pending. Clocks, SDC, constrained, exceptions, electrical,
+corners, parasitics and power pass. VDD drops 1.98% at slice 6 against the
+top's share of 1.9%, the same as at b124189, so the straps over slice 6 are
+still the next change.
+
+The router's checker, run alone, judged two strips from x = 12.9 um and found
+826 markers, 725 of them end-of-line keep-outs at the slices' west pins. Its
+next tile was killed by the kernel for lack of memory, because the IR check
+ran beside it. DRC and LVS were not judged on this build.
