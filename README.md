@@ -35,7 +35,7 @@ run that decided something; the figures below name their run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 740.7 ps (1.35 GHz) | slice: setup +18.8 ps, hold +10.2 ps at every corner and mode; cluster: setup -0.8 ps at SS at one fill input, every other endpoint and mode met, hold +3.2 ps at FF; at `680005f` the flow reads setup +12.7 ps and hold +3.7 ps | slice whole sign-off at `d63d613`; cluster whole run at `b124189`; flow at `680005f` |
+| Core clock at SS, 0.63 V, 100 C | 740.7 ps (1.35 GHz) | slice: setup +18.8 ps, hold +10.2 ps at every corner and mode; cluster: setup +15.6 ps, hold +4.1 ps in every mode at every corner | slice whole sign-off at `d63d613`, again SIGNOFF PASS on the clean rebuild of `fdf17c4`; cluster timing run on the clean rebuild of `fdf17c4` (runs/cluster-signoff.rst) |
 | Line rate at L = 8 (`line_interval_x100 * lanes`) | at most 1600 | 1600 (200 x 8) | bench `test=rate`, in the slice's whole sign-off at `d63d613` |
 | Line rate at L = 2 to 8 | 16/L cycles a line | 800, 533, 400, 319, 266, 228, 200 (x 100) | `tests/lane_rate.sh` (`runs/record-channel.rst`) |
 | Flush latency from command acceptance | at most 17 cycles | 16 | bench `test=latency`, in the slice's whole sign-off at `d63d613` |
