@@ -94,6 +94,7 @@ def main():
     parser.add_argument("--tech", required=True, help="technology LEF, for each layer's direction")
     parser.add_argument("--edge-metal", required=True, help="every net's metal near the block's edges")
     parser.add_argument("--edge-detail", type=float, default=1.0, help="depth of the drawn shapes at the edges, um")
+    parser.add_argument("--edge-band", type=float, default=2.0, help="depth of the edge metal file's band, um")
     parser.add_argument("--closed-layers", nargs="*", default=[], help="layers blocked over the whole block")
     args = parser.parse_args()
     horizontal, cut_layers = directions(args.tech)
@@ -193,12 +194,100 @@ def main():
         indent = re.match(r"\s*", lines[number]).group(0)
         lines[number] = indent + "RECT  " + " ".join(f"{value:g}" for value in pin) + " ;"
 
+    # A pin's own wire can also leave it across its layer's direction, or
+    # end in a via's wider enclosure, next to it: the check at the top then
+    # holds the pin's end-of-line keep-out against that metal, which the
+    # abstract keeps as an obstruction, often merged with a neighbour's wire
+    # (fill_data[145] of the slice: pin to x = 0.44 um, its own M4 to 0.461
+    # and a neighbour 90 nm above, one obstruction). Every piece of the
+    # pin's net on its layer that touches the pin, or a piece already taken,
+    # joins the pin as a rectangle of its own. An obstruction that touches
+    # the pin is replaced by the other nets' metal in it where it lies within
+    # the edge band (whose metal is all written out), and elsewhere loses the
+    # pin's rectangles. So the gap that the abstract merged between a pin's
+    # end and a supply via beside it (fill_data[169]: 51 nm to VDD's M4) is
+    # open again.
+    size = next(line.split() for line in lines if line.split()[:1] == ["SIZE"])
+    width, height = float(size[1]), float(size[3])
+    band = args.edge_band
+
+    def in_band(rect):
+        return rect[2] <= band or rect[3] <= band or rect[0] >= width - band or rect[1] >= height - band
+
+    def subtract(rect, cutter):
+        if clip(rect, cutter) is None:
+            return [rect]
+        pieces = []
+        if rect[0] < cutter[0]:
+            pieces.append([rect[0], rect[1], cutter[0], rect[3]])
+        if cutter[2] < rect[2]:
+            pieces.append([cutter[2], rect[1], rect[2], rect[3]])
+        middle = [max(rect[0], cutter[0]), min(rect[2], cutter[2])]
+        if rect[1] < cutter[1]:
+            pieces.append([middle[0], rect[1], middle[1], cutter[1]])
+        if cutter[3] < rect[3]:
+            pieces.append([middle[0], cutter[3], middle[1], rect[3]])
+        return pieces
+
+    extra = {}
+    taken_by_net = {}
+    taken_rects = []
+    joined = 0
+    for number, (layer, _) in pin_layer.items():
+        net = metal.pin_net[pin_owner[number]]
+        pin = [float(value) for value in lines[number].split()[1:5]]
+        taken = [pin]
+        frontier = [pin]
+        while frontier:
+            rect = frontier.pop()
+            for owner, shape in metal.near(layer, rect):
+                if owner != net or not overlaps(rect, shape) or any(contains(t, shape) for t in taken):
+                    continue
+                taken.append(list(shape))
+                frontier.append(list(shape))
+        added = taken[1:]
+        for owner, rect in [(o, r) for a in added for o, r in metal.near(layer, a)]:
+            if owner != net and any(clip(rect, a) is not None for a in added):
+                raise SystemExit(f"pin {pin_owner[number]} took metal that touches {owner} on {layer}")
+        if added:
+            extra[number] = added
+            joined += len(added)
+        taken_by_net.setdefault((layer, net), []).extend(taken)
+        taken_rects.extend((layer, rect) for rect in taken)
+
+    # Metal of a net that lies in what its pins took is pin, not obstruction
+    def obstructing(layer, owner, rect):
+        return not any(contains(t, rect) for t in taken_by_net.get((layer, owner), []))
+
+    cut_down = 0
+    for index, shape_layer, shape in shapes:
+        if index in dropped or index in replaced:
+            continue
+        if not any(layer == shape_layer and overlaps(shape, t) for layer, t in taken_rects):
+            continue
+        if in_band(shape):
+            kept_metal = [clip(r, shape) for owner, r in metal.near(shape_layer, shape) if obstructing(shape_layer, owner, r)]
+            replaced[index] = [rect for rect in kept_metal if rect is not None]
+        else:
+            pieces = [shape]
+            for layer, t in taken_rects:
+                if layer == shape_layer:
+                    pieces = [piece for p in pieces for piece in subtract(p, t)]
+            replaced[index] = pieces
+        cut_down += 1
+
     grown_pins = {number: (layer, [float(value) for value in lines[number].split()[1:5]])
                   for number, (layer, _) in pin_layer.items()}
-    for number, (layer, rect) in grown_pins.items():
-        for other, (other_layer, other_rect) in grown_pins.items():
+    all_pin_rects = [(number, layer, rect) for number, (layer, rect) in grown_pins.items()]
+    all_pin_rects += [(number, grown_pins[number][0], rect) for number, rects in extra.items() for rect in rects]
+    for number, layer, rect in all_pin_rects:
+        for other, other_layer, other_rect in all_pin_rects:
             if other_layer == layer and pin_owner[other] != pin_owner[number] and overlaps(rect, other_rect):
                 raise SystemExit(f"pins {pin_owner[number]} and {pin_owner[other]} overlap on {layer}")
+    for number, rects in extra.items():
+        indent = re.match(r"\s*", lines[number]).group(0)
+        lines[number] = "\n".join([lines[number]] + [indent + "RECT  " + " ".join(f"{value:g}" for value in rect) + " ;"
+                                                     for rect in rects])
 
     # Below the pins' layers the block is closed: in the gaps of the drawn
     # shapes at the edge, the top's router ran M2 and M3 up to 90 nm into
@@ -209,8 +298,6 @@ def main():
     # east pins next to the block's own vias (10 of V4.S.1-2-3 in the GDS of
     # b124189). The block's cuts near the edges go in as obstructions, apart
     # from V1, which the top's router never places inside the block.
-    size = next(line.split() for line in lines if line.split()[:1] == ["SIZE"])
-    width, height = float(size[1]), float(size[3])
     inside = [args.edge_detail, args.edge_detail, width - args.edge_detail, height - args.edge_detail]
     cuts = {}
     for layer in cut_layers:
@@ -239,7 +326,8 @@ def main():
         kept.append(line)
     open(args.lef, "w").write("\n".join(kept))
     print(f"{len(pin_layer)} signal pin shapes, {grown} grown along their own wire, {len(dropped)} obstructions dropped, "
-          f"{split} split between nets, {sum(len(rects) for rects in cuts.values())} cuts")
+          f"{split} split between nets, {joined} own pieces joined to {len(extra)} pins, {cut_down} obstructions cut, "
+          f"{sum(len(rects) for rects in cuts.values())} cuts")
 
 
 if __name__ == "__main__":
