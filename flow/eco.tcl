@@ -135,6 +135,15 @@ routed_report 6_eco
 # routed and extracted; seven resized cells on those wires took it to -8.7.
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -skip_pin_swap
+# Hold again on the same extracted wires, where the block asks for it: the
+# first round's hold repair reads global routes for the nets that it
+# changes, and on the top with 6 um M8 and M9 straps nine fill inputs of
+# fill6 and fill7 came out of it 0.3 to 1.4 ps short at FF once routed and
+# extracted. Their setup lies within the first round's margin, which then
+# bars every hold cell, so this round keeps a margin of its own.
+if {[info exists eco_second_hold_setup_margin]} {
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_second_hold_setup_margin
+}
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $build/reports/6_eco_drc.rpt -verbose 0

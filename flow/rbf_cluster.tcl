@@ -333,6 +333,9 @@ set eco_slew_margin 15
 # Setup slack that the ECO aims for, so that its repair works on every
 # endpoint near the limit and not only on those that fail
 set eco_setup_margin 15
+# Hold repair in the ECO's second round too (flow/eco.tcl), down to 5 ps of
+# setup: a hold cell takes about 4 ps at SS
+set eco_second_hold_setup_margin 5
 
 # Fill
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
