@@ -96,7 +96,20 @@ e3422a1  cluster  eco        -8.7    -13       +3.8   n/a       0    11,568 (69.
 680005f  cluster  groute     -7.4    -971      +2.2   25        n/a  11,054 (69.7%)
 680005f  cluster  route      -17.1   -3,056    -7.5   n/a       0    11,054 (69.7%)
 680005f  cluster  eco        +12.7   0         +3.7   n/a       0    11,225 (69.8%)
+553b2fc  cluster  synth      n/a     n/a       n/a    n/a       n/a  30,254 cells
+553b2fc  cluster  place      -18.8   -24       +22.8  n/a       n/a  8,796 (69.1%)
+553b2fc  cluster  cts        -44.9   -1,585    +4.3   n/a       n/a  9,107 (69.2%)
+553b2fc  cluster  groute     -40.8   -41,167   -0.9   10        n/a  11,051 (69.7%)
+553b2fc  cluster  route      -35.7   -3,077    -4.9   n/a       0    11,051 (69.7%)
+553b2fc  cluster  eco        +5.8    0         +1.1   n/a       0    11,226 (69.8%)
 =======  =======  =========  ======  ========  =====  ========  ===  ===============
+
+The rows of commit 553b2fc come from one ``make BLOCK=rbf_cluster gds`` run
+of a worktree whose slice build is that of the clean rebuild of 6936b68 (the
+slice's filled DEF is the same byte for byte; its abstract is new). The top's
+grid has 2 um M8 and M9 straps on a 6 um pitch, and the ECO a second hold
+repair (``cluster-signoff.rst``). A clean rebuild of 6936b68 gave the rows
+of 680005f again.
 
 The rows of commits e3422a1 and 680005f come from one ``make BLOCK=rbf_cluster
 gds`` run each, of a worktree whose slice build is that of d63d613 (the
@@ -156,7 +169,8 @@ Record                      Decision
 `cluster-route.rst`_        Cluster routed with 0 router violations; ingress band, chain by
                             nearness, ECO order: -75.5 to -11.6 ps
 `cluster-signoff.rst`_      Whole sign-off runs of the cluster; at b124189 LVS shorts and V4
-                            markers at the slice pins (abstract corrected), IR 1.98% at the top
+                            markers at the slice pins (abstract corrected), IR 1.98% at the top;
+                            at 553b2fc pins take their own metal, 2 um M8/M9 straps, hold round
 `rtl-freeze.rst`_           RTL frozen at 1ab5611; coverage and mutants at the freeze
 `cluster-trials.rst`_       Five trials on 2893aa6, none kept: the top's slack moves over 50 ps
                             without touching its failing paths, slice-to-spine paths need a stage
@@ -189,7 +203,7 @@ Pictures
 
 ``rbf_slice.4_place.png`` is drawn from the placed DEF of the 9035d74 run by
 ``make image BLOCK=rbf_slice IMAGE_WIDTH=600``, which runs ``flow/image.tcl``.
-``rbf_cluster.4_place.png`` is the placed cluster of the 680005f build
+``rbf_cluster.4_place.png`` is the placed cluster of the 553b2fc build
 (``IMAGE_WIDTH=400``): the band of ingress and input registers beside each
 slice, and the crossbar at mid-height.
 ``rbf_slice.6_final.png`` is the routed and filled slice of the d63d613 build

@@ -481,3 +481,96 @@ found nothing beyond the rules that stock blocks break too, so the V4.S and
 M3.S.6 markers of b124189 are gone and the DRC row leaves pending. LVS was
 not run on this build; it passed alone on 680005f, whose layout flow is the
 same.
+
+Abstract pins, top grid and a second hold round (553b2fc)
+----------------------------------------------------------
+
+The clean rebuild of 6936b68 reproduced the flow of fdf17c4 (after the ECO
++12.68 ps setup, +3.65 ps hold). Three changes followed, each from a
+reading of that build.
+
+*End-of-line keep-outs at the slice pins.* OpenROAD's router checker, run
+on windows of the routed cluster's DEF over the west edges of slices 0 and 1
+(x 12 to 75 um, y 0 to 320 um), marked 8 places at slice pins, for example:
+
+.. code-block:: text
+
+   violation type: Lef58EolKeepOut
+           srcs: net:_15545_ inst:u_slice_0
+           bbox = (20.7440, 97.3440) - (20.7440, 97.3680) on Layer M4
+
+The pin ``fill_data[145]`` ended at x = 0.44 um in the abstract, while the
+slice's own M4 ran on to 0.461 um, where the via down to M3 sits. The
+abstract had merged that end, and the 90 nm up to a neighbour's wire, into
+one obstruction, which the checker takes for a foreign shape against the
+pin's end. At ``fill_data[169]`` the merged obstruction filled the 51 nm gap
+from the pin's end to a VDD via on M4. ``flow/abstract_pins.py`` now gives
+each pin every piece of its own net on its layer that touches it (79 pieces
+at 51 pins), and cuts an obstruction that touches a pin back to the other
+nets' metal in it. With the top's wires unchanged, the same windows then
+had no marker at a slice pin. On the cluster routed with the new abstract
+the window x 12 to 75 um, y 0 to 320 um has none either.
+
+The markers that remain in those windows are of another kind: one net's own
+two vias 36 nm apart on M3, read by OpenROAD from the DEF as a gap of 8 nm
+(``net41183`` at 14.98, 254.94 um). In the merged GDS the metal there is one
+piece, and the layout tool's own checker, on the same DEF and LEFs and the
+same windows, marks nothing. The slice's DEF, read the same way, shows 83
+such places, and the slice passes the sign-off's routing check; whether the
+cluster's count there is what the sign-off's run shows below.
+
+*IR drop.* The top's M8 and M9 straps were 1.6 um wide on a 10 um pitch.
+The deck allows 2 um (M8.W.5, M9.W.5) at 1 um spacing for long edges, which
+gives twice the metal on a 6 um pitch. On a build with only this change, the
+own IR check at 1.25 times the virus power read:
+
+=============================  ==============  ==============
+Drop (mV, 1.25 x virus power)  6936b68         M8/M9 2 um, 6 um pitch
+=============================  ==============  ==============
+VDD, top's own cells           12.66           11.90
+VDD, at the slices' pins       7.48            3.95
+VDD, whole (slice included)    15.67 (2.49%)   14.90 (2.37%)
+VSS, top's own cells           9.73            11.67
+VSS, at the slices' pins       7.59            4.39
+VSS, whole (slice included)    12.97 (2.06%)   14.91 (2.37%)
+=============================  ==============  ==============
+
+The drop at the slices' pins, where the sign-off found 1.98% at slice 6,
+halves. The top's own worst cell moved with its placement, which the grid
+change redrew, and its VSS drop rose.
+
+*Timing.* Each change redrew the top's placement. With the grid alone the
+ECO ended at -16.5 ps setup (the core reset's fan-out to ``u_slot``), with
+the abstract alone at -15.6 ps, and with both at +9.02 ps setup and -1.41 ps
+hold at nine fill inputs of fill6 and fill7. Those inputs' setup lies within
+the ECO's 15 ps margin, so its hold repair, which reads global routes for
+the nets that it changes, could add no cell there. A second hold repair on
+the extracted wires of the first round, down to 5 ps of setup, gives
++5.77 ps setup and +1.10 ps hold after the ECO (``runs/README.rst``, rows of
+553b2fc).
+
+The project's own checks on the build of 553b2fc (``make checks``), against
+the same checks on the flow of 680005f, which the clean rebuild of 6936b68
+reproduces (the IR row of 6936b68 was run on that rebuild):
+
+========================  =========================  =============================
+Own check                 680005f / 6936b68          553b2fc
+========================  =========================  =============================
+flat setup, SS            -12.0 ps (TNS -300)        +0.02 ps
+flat hold, FF             -6.4 ps (TNS -319)         -8.77 ps (TNS -1,717), at fill
+                                                     inputs (g_fill[6] addr_q[23])
+port registers within     all 11,656 inside, worst   5 outside at SS (worst +37.1
+37 ps of the mean         30.1 ps                    ps), 47 at FF (worst +38.5 ps,
+                                                     g_fill[7] data_q[180])
+skew in a partition       39.8 ps SS, 27.9 ps FF     the same
+skew across the cluster   63.8 ps SS, 60.8 ps FF     67.9 ps SS, 64.7 ps FF
+SLVT share of the top     10.0%                      14.0%
+IR at 1.25 x virus power  VDD 2.49%, VSS 2.06%       VDD 1.92%, VSS 1.52%
+outline, channels         pass                       pass (the same slice and
+                                                     floorplan)
+========================  =========================  =============================
+
+The registers outside the bound are fill stage registers (the worst
+``g_fill[2]`` at SS and ``g_fill[7]`` at FF), clocked late in the new tree,
+and the worst flat hold misses are at fill inputs of fill4, fill6 and fill7.
+Both stand in ``signoff/pending``.

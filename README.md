@@ -11,20 +11,23 @@ with 80 SRAM macros.
 
 ![Placed cluster, slices on the west, spine on the east](runs/rbf_cluster.4_place.png)
 
-**Status: not signed off.** The slice's whole sign-off run on one build of
-commit `d63d613` ends in **SIGNOFF PASS**: all 27 checks that apply pass. The
-cluster's whole run on a clean-clone build of `b124189` (flow of `d63d613`)
-ran 4 h 34 min, until the machine ran out of memory, and found three faults
-that no earlier run had judged: 56 LVS
-shorts and 11 DRC markers at the slice pins, all from the slice's abstract,
-and a VDD drop of 1.98% at the top against its share of 1.9%. Setup missed by
-0.8 ps at one fill input, as listed. The abstract is corrected from `072ae42`,
-`d049845` and `680005f` on (LVS alone passes on the build of `680005f`), and the ECO steps the fill inputs' hold cells down
-and resizes cells again on its own routed wires. On the build of `680005f` the
-flow reads setup +12.7 ps and hold +3.7 ps with no router violation, and every
-port register lies within 30.1 ps of the mean arrival, but none of these
-changes has been judged by the sign-off yet, and flat timing fails. The runs
-are recorded in [runs/cluster-signoff.rst](runs/cluster-signoff.rst),
+**Status: not signed off.** The slice ends in **SIGNOFF PASS** in its whole
+sign-off run on the build of `553b2fc` (28 checks pass), as before on
+`d63d613` and on a clean rebuild of `fdf17c4`. The cluster of `553b2fc` takes
+three changes from a clean rebuild of `6936b68`: each slice pin takes the
+touching metal of its own net in the abstract, since the router's checker
+held the pins' end-of-line keep-outs against the abstract's merged
+obstructions; the top's M8 and M9 straps are 2 um wide on a 6 um pitch, which
+halves the drop at the slices' pins in the own IR check; and the ECO repairs
+hold a second time on its own routed wires. The cluster's flow reads setup
++5.77 ps and hold +1.10 ps after the ECO with no router violation. Its whole
+sign-off run was stopped after 37 minutes with its 14 verdicts all passed
+(function, equivalence, crossings, coverage, mutants, placement), and partial
+runs judged the rest as listed below; the routing and LVS checks have not
+judged this build. The new placement clocks some fill registers late: at FF
+47 port registers lie up to 38.5 ps from the mean arrival, against 37 ps, and
+flat hold misses by 8.8 ps at fill inputs, while flat setup is now met. The
+runs are recorded in [runs/cluster-signoff.rst](runs/cluster-signoff.rst),
 [runs/fill-inputs.rst](runs/fill-inputs.rst),
 [runs/extraction.rst](runs/extraction.rst) and
 [runs/slice-closure.rst](runs/slice-closure.rst). The RTL is frozen at commit
@@ -36,19 +39,19 @@ run that decided something; the figures below name their run.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C | 740.7 ps (1.35 GHz) | slice: setup +18.8 ps, hold +10.2 ps at every corner and mode; cluster: setup +15.6 ps, hold +4.1 ps in every mode at every corner | slice whole sign-off at `d63d613`, again SIGNOFF PASS on the clean rebuild of `fdf17c4`; cluster timing run on the clean rebuild of `fdf17c4` (runs/cluster-signoff.rst) |
-| Line rate at L = 8 (`line_interval_x100 * lanes`) | at most 1600 | 1600 (200 x 8) | bench `test=rate`, in the slice's whole sign-off at `d63d613` |
+| Line rate at L = 8 (`line_interval_x100 * lanes`) | at most 1600 | 1600 (200 x 8) | bench `test=rate`, in the slice's whole sign-off at `553b2fc` |
 | Line rate at L = 2 to 8 | 16/L cycles a line | 800, 533, 400, 319, 266, 228, 200 (x 100) | `tests/lane_rate.sh` (`runs/record-channel.rst`) |
-| Flush latency from command acceptance | at most 17 cycles | 16 | bench `test=latency`, in the slice's whole sign-off at `d63d613` |
-| Cells a partition | about 38,000 | 35,847 (synthesis) | slice whole sign-off at `d63d613` |
-| Cells of the top's own logic | about 20,000 | 30,254 (synthesis) | flow at `680005f` |
-| Partition utilization | 63% | 61.0% at the floorplan, 63.8% routed and filled | own check `partition-outline` at `d63d613` |
-| Partition outline | 1.5:1 wide | 218.65 x 145.26 um (1.505:1) | own check `partition-outline` at `d63d613` |
-| Top channels between slices | at most 12 um | 10.26 um | own check `slice-channels` at `d63d613`, and the floorplan check in CI |
-| Skew in a partition | 60 ps | 39.8 ps at SS, 27.9 ps at FF, in every slice of the cluster | own check `clock-skew` at `680005f` |
-| Skew across the cluster | 120 ps | 63.8 ps at SS, 60.8 ps at FF | own check `clock-skew` at `680005f` |
-| Port registers within 37 ps of the mean arrival | every corner | all 11,656 of the cluster inside, the worst at 30.1 ps (SS) and 29.1 ps (FF); the slice's own 763 within 17.6 ps | own check `clock-skew` at `680005f`; slice whole sign-off (clocks) at `d63d613` |
-| SLVT share of cells | at most 32% | slice 2.7%, top 10.0%, cluster 4.0% | own check `vt-share` at `680005f` |
-| Static IR at 1.25 x virus power | at most 3% a rail | VDD 2.43% and VSS 2.18% of 0.63 V (15.3 and 13.8 mV, of which 3.0 and 3.2 mV inside the slice) | own check `ir-drop` at `d63d613`, on the project's own power from the virus run's activity |
+| Flush latency from command acceptance | at most 17 cycles | 16 | bench `test=latency`, in the slice's whole sign-off at `553b2fc` |
+| Cells a partition | about 38,000 | 35,847 (synthesis) | slice whole sign-off at `553b2fc` |
+| Cells of the top's own logic | about 20,000 | 30,254 (synthesis) | flow at `553b2fc` |
+| Partition utilization | 63% | 61.0% at the floorplan, 63.8% routed and filled | own check `partition-outline` at `553b2fc` (the floorplan figure from the flow at `d63d613`, whose slice floorplan is the same) |
+| Partition outline | 1.5:1 wide | 218.65 x 145.26 um (1.505:1) | own check `partition-outline` at `553b2fc` |
+| Top channels between slices | at most 12 um | 10.26 um | own check `slice-channels` at `553b2fc`, and the floorplan check in CI |
+| Skew in a partition | 60 ps | 39.8 ps at SS, 27.9 ps at FF, in every slice of the cluster | own check `clock-skew` at `553b2fc` |
+| Skew across the cluster | 120 ps | 67.9 ps at SS, 64.7 ps at FF | own check `clock-skew` at `553b2fc` |
+| Port registers within 37 ps of the mean arrival | every corner | **missed**: of the cluster's 11,656, 5 outside at SS (worst +37.1 ps) and 47 at FF (worst +38.5 ps), all fill registers (all inside on `680005f`, worst 30.1 ps); the slice's own 763 within 17.6 ps | own check `clock-skew` at `553b2fc`; slice whole sign-off (clocks) at `553b2fc` |
+| SLVT share of cells | at most 32% | slice 2.7%, top 14.0%, cluster 4.9% | own check `vt-share` at `553b2fc` |
+| Static IR at 1.25 x virus power | at most 3% a rail | VDD 1.92% and VSS 1.52% of 0.63 V (12.08 and 9.56 mV, of which 3.0 and 3.2 mV inside the slice) | own check `ir-drop` at `553b2fc`, on the project's own power from the virus run's activity |
 | Static IR at the virus power, per level | 1.9% top, 0.5% slice | slice 0.34% (2.39 mV); cluster VDD 1.98% (13.9 mV at slice 6), VSS within its share | slice whole sign-off (ir) at `d63d613`; cluster whole run (ir) at `b124189` |
 | Power on the virus run | reported | slice 78.4 mW (TT); cluster: the top's cells 38.7 mW, with 78.2 mW given to each slice | slice whole sign-off at `d63d613`; cluster partial run (power) at `2893aa6` |
 
