@@ -213,12 +213,12 @@ Sign-off excerpts
 -----------------
 
 ``signoff-rbf_slice.txt`` holds the lines of the slice's whole sign-off run
-on the build of d63d613 (SIGNOFF PASS), and ``signoff-rbf_cluster.txt``
-those of the cluster's runs: at 2893aa6 the whole run up to its stop in DRC
-and the partial run of the layout and timing checks, and at d63d613 the
-partial run of the timing checks up to the time of the record. That run's
-slack check failed because the pending file that it read did not list the
-0.8 ps miss yet; pending lists it now. ``signoff.csv`` is
-written by that command's ``--record`` option and holds the figures that
-later whole runs are compared with: the slice's of d63d613, and none of the
-cluster's yet, because no whole run of the cluster has ended.
+on the build of 553b2fc (SIGNOFF PASS), and ``signoff-rbf_cluster.txt``
+those of the cluster's runs, each under a comment line that names its build
+and how it ended: at 2893aa6 the whole run up to its stop in DRC and a
+partial run, at b124189 the whole run up to its end for lack of memory, at
+680005f LVS alone, at fdf17c4 partial runs, and at 553b2fc the whole run up
+to its stop and the partial runs after it. ``signoff.csv`` is written by
+that command's ``--record`` option and holds the figures that later whole
+runs are compared with: the slice's of d63d613, and none of the cluster's
+yet, because no whole run of the cluster has ended.

@@ -574,3 +574,29 @@ The registers outside the bound are fill stage registers (the worst
 ``g_fill[2]`` at SS and ``g_fill[7]`` at FF), clocked late in the new tree,
 and the worst flat hold misses are at fill inputs of fill4, fill6 and fill7.
 Both stand in ``signoff/pending``.
+
+Partial runs on the build of 553b2fc
+------------------------------------
+
+The whole run was stopped after 37 minutes, in its power check, with its 14
+verdicts all passed: lock, rebuilt, size, structure, design, bench, equiv,
+rtl, coverage, gatesim, crossings, placement and mutants (30 of 30, and 19 of
+20 in control logic; survivor 101, ``half_open`` of ``u_fill`` stuck at 0,
+as at the freeze). At its pace the layout checks, which came next, could not
+have ended in the time left, so the timing, power and IR checks, DRC and LVS
+were started as partial runs, each in its own folder.
+
+The DRC run was stopped after 95 of its 782 windows (30 minutes at eight
+processes). It went about 2.5 times slower a window than on the clean
+rebuild of fdf17c4 (782 windows in 1 h 46 min at six). Its window files
+hold 66,000 markers of V7.M8.AUX.2 in the 95 windows, a rule that stock
+blocks break too, at the cuts between M7 and the new M8 straps; the count on
+the earlier build was not kept, so whether they slowed it is not shown. DRC
+has no verdict on this build.
+
+The first run of the timing, power and IR checks was ended together with the
+DRC run after an hour, since both had been started in one process group.
+Its timing reports up to then: setup and hold met in the functional mode at
+TT and FF (hold +1.4 ps at FF, setup +209.5 ps at TT) and in the shift mode
+at SS and TT; the functional mode at SS had not been reported. Those checks
+were started again on their own.

@@ -68,23 +68,24 @@ Closed:
 
 - Specification, interface and the project's design review table (`doc/`), with the second review's cases S1 to S6.
 - Protocol models of the messages and of the slice's array pipeline (`make model`, about 13 minutes).
-- Reference model, RTL of every unit at full size, and the cluster testbench: all twelve runs pass. Coverage: slice 100% of lines and 99.3% of branches; mutants: slice 26 of 30 and 18 of 20 in control logic (whole sign-off at `d63d613`), cluster 30 of 30 and 19 of 20 (`make ci`).
+- Reference model, RTL of every unit at full size, and the cluster testbench: all twelve runs pass. Coverage: slice 100% of lines and 99.3% of branches; mutants: slice 26 of 30 and 18 of 20 in control logic (whole sign-off at `d63d613`), cluster 30 of 30 and 19 of 20 (whole run of `553b2fc` up to its stop).
 - RTL freeze at `1ab5611` ([runs/rtl-freeze.rst](runs/rtl-freeze.rst)); coverage runs in CI from here on.
 - Both levels placed, with clock trees, routed with no router violation, through the ECO stage to filled GDS, the cluster's merged with the slice's; the slice's hand-off views (LEF, Liberty at SS, TT and FF, one corner a session).
-- The slice: SIGNOFF PASS in its whole sign-off run on one build of `d63d613` ([runs/slice-closure.rst](runs/slice-closure.rst)).
+- The slice: SIGNOFF PASS in its whole sign-off run on the build of `553b2fc` ([runs/signoff-rbf_slice.txt](runs/signoff-rbf_slice.txt)), as on `d63d613` ([runs/slice-closure.rst](runs/slice-closure.rst)).
+- The cluster's function, equivalence, crossing, coverage, mutant and placement checks: all pass in the whole run of `553b2fc` up to its stop.
 - The routed stages' parasitics come from the same extraction as the sign-off's ([runs/extraction.rst](runs/extraction.rst)).
 - The project's own checks of skew, outline, channels, SLVT share and IR drop at 1.25 times the virus power (`make checks`); each is seen to fail on a planted fault (`make checks-negative`).
 - Scan shift through every chain of both levels (`make scan-shift`), the four-state reset check, and equivalence of the last netlist of each level with the RTL in CI.
 
 Open (listed in `signoff/pending`; the project's own checks under keys without a colon):
 
-- DRC and routing at the slice pins. The whole run of `b124189` found 10 V4 spacing markers beside the slices' own cuts, which the abstract did not hold, and one M3 corner marker where the top's router had run into slice 1. From `680005f` on the abstract holds the slice's cuts near its edges and closes M1 to M3; DRC has not been judged on it yet. (The 56 LVS shorts of that run, where abstract pins had grown over the ends of other nets' wires, are gone: a run of the LVS check alone on the build of `680005f` passes.)
-- IR drop at the top: 1.98% of VDD at slice 6 against the top's share of 1.9%, at the virus power.
-- Cluster timing. The whole run of `b124189` missed setup by 0.8 ps at one fill input. The flow of `680005f` reads +12.7 ps ([runs/fill-inputs.rst](runs/fill-inputs.rst), [runs/cluster-signoff.rst](runs/cluster-signoff.rst)), not yet judged by the sign-off. Flat timing with all eight slices' parasitics fails there, by 12.0 ps of setup at the write channel outputs and 6.4 ps of hold at the fill2 inputs, and the cause of the setup difference is not yet found. Each change of the slice abstract moved the top's placement and tree, and the cluster's slack between -24.4 and +12.7 ps with it.
-- The paths from a slice's east pins to the crossbar, in one cycle, decide the cluster's slack in every build; they want a register stage beside each slice, which is an RTL change ([runs/cluster-trials.rst](runs/cluster-trials.rst)).
-- The cluster's whole sign-off run. The run on the build of `b124189` was ended by the kernel for lack of memory after 4 h 34 min, when a clean-clone CI run was started beside it. It had printed 23 verdicts: every function, crossing, grid, macro, power, parasitics, electrical and corner check passed, and LVS, DRC and IR failed and setup missed by 0.8 ps, as above. Its routing check had found 103 markers in the first two of its strips of the die (end-of-line keep-outs at the slices' west pins, and spacing near x = 15 um), and its clocks, SDC, constrained-endpoint and exception checks had not printed ([runs/cluster-signoff.rst](runs/cluster-signoff.rst), [runs/signoff-rbf_cluster.txt](runs/signoff-rbf_cluster.txt)). A whole run needs the machine to itself for about six hours.
-- Slice mutants: of the six survivors, two now have cases (25 is caught, 102 is caught when one slice carries it but not in all eight at once), three do not show at the ports and one is open ([runs/mutant-survivors.rst](runs/mutant-survivors.rst)). The sign-off's mutant check has not been run on the new cases.
-- CI holds the cluster to its own routed reports (`tests/routed_gate.py`), since a whole sign-off run of the cluster takes about five hours here.
+- The cluster's whole sign-off run. None has ended: the run of `b124189` was ended by the kernel for lack of memory after 4 h 34 min, and the run of `553b2fc` was stopped after 37 minutes in its power check, its 14 verdicts all passed. Its layout checks are the long ones (the routing check's tiles take 18 GB each), so the rest of `553b2fc` was judged in partial runs ([runs/cluster-signoff.rst](runs/cluster-signoff.rst), [runs/signoff-rbf_cluster.txt](runs/signoff-rbf_cluster.txt)).
+- Routing at the slice pins. On the clean rebuild of `fdf17c4` the sign-off's routing check marked 826 places in two strips of the die, 725 of them end-of-line keep-outs at the slices' west pins, before a tile ran out of memory. From `694d6b4` on a pin takes its own touching metal in the abstract, and OpenROAD's router checker on windows of the routed cluster finds no marker at a slice pin; the sign-off's routing check has not judged it yet.
+- Port registers at FF: on `553b2fc`, 47 of the 11,656 lie up to 38.5 ps from the mean arrival, against 37 ps (5 at SS, up to 37.1 ps), all fill registers that the new placement's tree clocks late.
+- Flat timing with all eight slices' parasitics: hold at FF misses by 8.8 ps at fill inputs on `553b2fc` (setup is met there, +0.02 ps; it missed by 12.0 ps on `680005f`). The slices' port registers arrive before the top's on average, which accounts for part of the difference from the cluster's own +1.1 ps.
+- The paths from a slice's east pins to the crossbar, in one cycle, decide the cluster's slack in most builds; they want a register stage beside each slice, which is an RTL change ([runs/cluster-trials.rst](runs/cluster-trials.rst)). Each change of the slice abstract or the top's grid redraws the top's placement and tree, and the cluster's slack after the ECO has ranged from -24.4 to +12.7 ps with it.
+- Mutants: of the slice's six survivors, two now have cases (25 is caught, 102 is caught when one slice carries it but not in all eight at once), three do not show at the ports and one is open ([runs/mutant-survivors.rst](runs/mutant-survivors.rst)); the cluster's control survivor 101 (`half_open` of `u_fill` stuck at 0) has no case yet.
+- CI holds the cluster to its own routed reports (`tests/routed_gate.py`), since the cluster's sign-off takes hours.
 
 ## Using the repository
 
