@@ -600,3 +600,7 @@ Its timing reports up to then: setup and hold met in the functional mode at
 TT and FF (hold +1.4 ps at FF, setup +209.5 ps at TT) and in the shift mode
 at SS and TT; the functional mode at SS had not been reported. Those checks
 were started again on their own.
+
+LVS alone passes on this build (7 of 7 items, 32 minutes): the pins that
+took their own metal short no other net, and the new straps join their
+rails.
