@@ -604,3 +604,23 @@ were started again on their own.
 LVS alone passes on this build (7 of 7 items, 32 minutes): the pins that
 took their own metal short no other net, and the new straps join their
 rails.
+
+The second run of the timing, power and IR checks runs one timing session at
+a time (about ten minutes each). At the time of this record its power check
+had passed (4 of 4; the instance table sums the top's cells to 37.4 mW, with
+78.2 mW given to each slice) and its timing reports read:
+
+============  ===================  ==================
+Mode, corner  Setup (worst slack)  Hold (worst slack)
+============  ===================  ==================
+func, SS      +19.1 ps             +28.6 ps
+func, TT      +209.5 ps            +16.9 ps
+func, FF      +307.7 ps            +1.4 ps (first run)
+shift, SS     +229.7 ps            +28.6 ps
+shift, TT     +289.9 ps            +16.9 ps (first run)
+shift, FF     not yet reported     not yet reported
+============  ===================  ==================
+
+The flow's own report read +5.77 ps setup and +1.10 ps hold on the same
+database. The slack check's verdict, the IR check and the routing check on
+this build are still to come.

@@ -38,7 +38,7 @@ run that decided something; the figures below name their run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 740.7 ps (1.35 GHz) | slice: setup +18.8 ps, hold +10.2 ps at every corner and mode; cluster: setup +15.6 ps, hold +4.1 ps in every mode at every corner | slice whole sign-off at `d63d613`, again SIGNOFF PASS on the clean rebuild of `fdf17c4`; cluster timing run on the clean rebuild of `fdf17c4` (runs/cluster-signoff.rst) |
+| Core clock at SS, 0.63 V, 100 C | 740.7 ps (1.35 GHz) | slice: setup +18.8 ps, hold +10.2 ps at every corner and mode; cluster: setup +19.1 ps (SS) and hold +1.4 ps (FF) in the functional mode, met in the shift mode at SS and TT; the slack check's verdict and the shift mode at FF not yet printed (flow: +5.77 / +1.10 ps) | slice whole sign-off at `553b2fc`; the cluster timing check's reports on `553b2fc` (runs/cluster-signoff.rst); on the clean rebuild of `fdf17c4` the cluster's slack check passed at +15.6 / +4.1 ps |
 | Line rate at L = 8 (`line_interval_x100 * lanes`) | at most 1600 | 1600 (200 x 8) | bench `test=rate`, in the slice's whole sign-off at `553b2fc` |
 | Line rate at L = 2 to 8 | 16/L cycles a line | 800, 533, 400, 319, 266, 228, 200 (x 100) | `tests/lane_rate.sh` (`runs/record-channel.rst`) |
 | Flush latency from command acceptance | at most 17 cycles | 16 | bench `test=latency`, in the slice's whole sign-off at `553b2fc` |
@@ -52,8 +52,8 @@ run that decided something; the figures below name their run.
 | Port registers within 37 ps of the mean arrival | every corner | **missed**: of the cluster's 11,656, 5 outside at SS (worst +37.1 ps) and 47 at FF (worst +38.5 ps), all fill registers (all inside on `680005f`, worst 30.1 ps); the slice's own 763 within 17.6 ps | own check `clock-skew` at `553b2fc`; slice whole sign-off (clocks) at `553b2fc` |
 | SLVT share of cells | at most 32% | slice 2.7%, top 14.0%, cluster 4.9% | own check `vt-share` at `553b2fc` |
 | Static IR at 1.25 x virus power | at most 3% a rail | VDD 1.92% and VSS 1.52% of 0.63 V (12.08 and 9.56 mV, of which 3.0 and 3.2 mV inside the slice) | own check `ir-drop` at `553b2fc`, on the project's own power from the virus run's activity |
-| Static IR at the virus power, per level | 1.9% top, 0.5% slice | slice 0.34% (2.39 mV); cluster VDD 1.98% (13.9 mV at slice 6), VSS within its share | slice whole sign-off (ir) at `d63d613`; cluster whole run (ir) at `b124189` |
-| Power on the virus run | reported | slice 78.4 mW (TT); cluster: the top's cells 38.7 mW, with 78.2 mW given to each slice | slice whole sign-off at `d63d613`; cluster partial run (power) at `2893aa6` |
+| Static IR at the virus power, per level | 1.9% top, 0.5% slice | slice 0.34% (2.39 mV); cluster VDD 1.98% (13.9 mV at slice 6), VSS within its share, before the new top grid, which the sign-off has not judged yet | slice whole sign-off (ir) at `553b2fc`; cluster whole run (ir) at `b124189`, again on the clean rebuild of `fdf17c4` |
+| Power on the virus run | reported | slice 78.4 mW (TT); cluster: the top's cells 37.4 mW (the power check's instance table), with 78.2 mW given to each slice | slice whole sign-off at `553b2fc`; cluster partial run (power, passed) at `553b2fc` |
 
 The IR limit is shared as the plan derives it: 3% at 1.25 times the virus
 power is 2.4% at the virus power, 0.5% inside a slice and 1.9% from the bumps
