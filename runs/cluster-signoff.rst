@@ -615,12 +615,13 @@ Mode, corner  Setup (worst slack)  Hold (worst slack)
 ============  ===================  ==================
 func, SS      +19.1 ps             +28.6 ps
 func, TT      +209.5 ps            +16.9 ps
-func, FF      +307.7 ps            +1.4 ps (first run)
+func, FF      +307.7 ps            +1.4 ps
 shift, SS     +229.7 ps            +28.6 ps
-shift, TT     +289.9 ps            +16.9 ps (first run)
+shift, TT     +289.9 ps            +16.9 ps
 shift, FF     not yet reported     not yet reported
 ============  ===================  ==================
 
-The flow's own report read +5.77 ps setup and +1.10 ps hold on the same
-database. The slack check's verdict, the IR check and the routing check on
+The rows func FF and shift TT come from the first run's reports, the others
+from the second's. The flow's own report read +5.77 ps setup and +1.10 ps
+hold on the same database. The slack check's verdict, the IR check and the routing check on
 this build are still to come.
