@@ -22,9 +22,10 @@ halves the drop at the slices' pins in the own IR check; and the ECO repairs
 hold a second time on its own routed wires. The cluster's flow reads setup
 +5.77 ps and hold +1.10 ps after the ECO with no router violation. Its whole
 sign-off run was stopped after 37 minutes with its 14 verdicts all passed
-(function, equivalence, crossings, coverage, mutants, placement), and partial
-runs judged the rest as listed below: LVS passes; the routing and DRC checks
-have not judged this build. The new placement clocks some fill registers late: at FF
+(function, equivalence, crossings, coverage, mutants, placement). In partial
+runs after it LVS and power pass and every timing report printed is met
+(setup +19.1 ps at SS, hold +1.4 ps at FF); the slack check's verdict and the
+IR, routing and DRC checks have not judged this build. The new placement clocks some fill registers late: at FF
 47 port registers lie up to 38.5 ps from the mean arrival, against 37 ps, and
 flat hold misses by 8.8 ps at fill inputs, while flat setup is now met. The
 runs are recorded in [runs/cluster-signoff.rst](runs/cluster-signoff.rst),
