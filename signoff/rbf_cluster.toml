@@ -45,13 +45,7 @@ reason = "each slice releases the core reset through its own two-flop synchroniz
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "both resets are asserted asynchronously and released by a synchronizer in their own domain"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_core_reset.stage2_q", "u_port_reset.stage2_q"]
-modes = ["func"]
-reason = "the register port keeps a port that is ready only while both domains are out of reset, so each domain's released reset enters a two-flop synchronizer in the other"
+reason = "both resets are asserted asynchronously and released by synchronizers in their own domain; the register port's two sides each take both resets together into a synchronizer of their own clock"
 
 # register port
 [[crossing]]

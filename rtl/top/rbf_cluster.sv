@@ -90,18 +90,11 @@ module rbf_cluster
 
   // resets
   logic core_rst_n;
-  logic port_rst_n;
 
   rbf_reset_sync u_core_reset (
     .clk(clk),
     .rst_in_n(rst_n),
     .rst_out_n(core_rst_n)
-  );
-
-  rbf_reset_sync u_port_reset (
-    .clk(reg_clk),
-    .rst_in_n(reg_rst_n),
-    .rst_out_n(port_rst_n)
   );
 
   // cluster ports as arrays
@@ -217,9 +210,9 @@ module rbf_cluster
 
   rbf_csr_port u_csr_port (
     .reg_clk(reg_clk),
-    .reg_rst_n(port_rst_n),
+    .reg_rst_n(reg_rst_n),
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(rst_n),
     .csr_req(csr_req),
     .csr_ack(csr_ack),
     .csr_write(csr_write),
@@ -262,6 +255,7 @@ module rbf_cluster
   rbf_context u_context (
     .clk(clk),
     .rst_n(core_rst_n),
+    .rst_in_n(rst_n),
     .ctx_valid(ctx_valid),
     .ctx_ready(ctx_ready),
     .ctx_id(ctx_id),
@@ -294,6 +288,7 @@ module rbf_cluster
   rbf_xbar u_xbar (
     .clk(clk),
     .rst_n(core_rst_n),
+    .rst_in_n(rst_n),
     .test_mode(test_mode),
     .meta_base(meta_base),
     .flush_valid(slice_flush_valid),
@@ -321,6 +316,7 @@ module rbf_cluster
     rbf_fill_stage u_fill_stage (
       .clk(clk),
       .rst_n(core_rst_n),
+      .rst_in_n(rst_n),
       .port_valid(port_fill_valid[s]),
       .port_ready(port_fill_ready[s]),
       .port_addr(port_fill_addr[s]),

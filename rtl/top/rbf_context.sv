@@ -4,12 +4,15 @@
 // ctx_ready are both high, and on the next edge a start register beside each
 // slice drives its ctx_start. The flush ends when the slices and the crossbar
 // have been quiet for one cycle, but not before the slices' reports have had
-// time to show the start.
+// time to show the start. Both outputs to the requester are gated by a reset
+// synchronizer of the port's own, which asserts as rst_in_n falls, so that no
+// edge in a core reset takes a command or shows a done.
 module rbf_context
   import rbf_pkg::*;
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              rst_in_n,
 
   input  logic              ctx_valid,
   output logic              ctx_ready,
@@ -42,8 +45,15 @@ module rbf_context
   logic [SLICES-1:0]   bist_busy_q;
   logic [7:0]          id_q;
   logic [15:0]         flush_count;
+  logic                port_up;
 
-  assign accept = ctx_valid & ready;
+  rbf_reset_sync u_port_reset (
+    .clk(clk),
+    .rst_in_n(rst_in_n),
+    .rst_out_n(port_up)
+  );
+
+  assign accept = ctx_valid & ctx_ready;
   assign finish = running_q & (settle_count == '0) & ~|slice_busy & crossbar_idle & ~done;
 
   // BIST flags beside the slices
@@ -95,8 +105,8 @@ module rbf_context
     end
   end
 
-  assign ctx_ready = ready;
-  assign ctx_done = done;
+  assign ctx_ready = ready & port_up;
+  assign ctx_done = done & port_up;
   assign ctx_start = start;
   assign running = running_q;
   assign settled = running_q & (settle_count == '0);

@@ -3,8 +3,8 @@
 // The reg_clk side turns csr_req into a request level, which crosses into clk.
 // The clk side samples the address, data and direction that the requester
 // holds, performs one bus access, keeps the read data and raises an
-// acknowledge level that crosses back. Both sides are also held in reset
-// while the other domain is in reset, so they always restart together.
+// acknowledge level that crosses back. Both sides are held in reset while
+// either domain is, and restart together.
 module rbf_csr_port (
   input  logic        reg_clk,
   input  logic        reg_rst_n,
@@ -26,28 +26,26 @@ module rbf_csr_port (
   input  logic [31:0] bus_rdata
 );
 
-  // resets of the other domain
-  logic core_up_reg;
-  logic reg_up_core;
+  // Each side is reset while either domain is, through a synchronizer on its
+  // own clock that asserts at once. A core reset of any width then stops the
+  // reg_clk side before it can acknowledge an access that the reset undid.
+  logic resets_n;
   logic port_rst_n;
   logic core_rst_n;
 
-  rbf_sync u_core_reset_sync (
+  assign resets_n = reg_rst_n & rst_n;
+
+  rbf_reset_sync u_port_reset (
     .clk(reg_clk),
-    .rst_n(reg_rst_n),
-    .async_in(rst_n),
-    .sync_out(core_up_reg)
+    .rst_in_n(resets_n),
+    .rst_out_n(port_rst_n)
   );
 
-  rbf_sync u_reg_reset_sync (
+  rbf_reset_sync u_core_reset (
     .clk(clk),
-    .rst_n(rst_n),
-    .async_in(reg_rst_n),
-    .sync_out(reg_up_core)
+    .rst_in_n(resets_n),
+    .rst_out_n(core_rst_n)
   );
-
-  assign port_rst_n = reg_rst_n & core_up_reg;
-  assign core_rst_n = rst_n & reg_up_core;
 
   // handshake levels and held values
   logic        request_level;
@@ -99,7 +97,7 @@ module rbf_csr_port (
     end
   end
 
-  assign csr_ack = ack_q;
+  assign csr_ack = ack_q & port_rst_n;
   assign csr_rdata = rdata_q;
 
   // clk side

@@ -6,12 +6,15 @@
 // the port on every edge, since the slice reads them only with slice_valid.
 // A clock gate or an enable would put the port's valid, which arrives 300 ps
 // into the cycle, in front of all 282 of them: the gate takes its clock well
-// ahead of its registers, and the enable needs a buffer tree.
+// ahead of its registers, and the enable needs a buffer tree. The port's
+// ready is gated by a reset synchronizer of its own, which asserts as rst_in_n
+// falls, so that no edge in a core reset takes a beat.
 module rbf_fill_stage
   import rbf_pkg::*;
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      rst_in_n,
 
   input  logic                      port_valid,
   output logic                      port_ready,
@@ -29,8 +32,16 @@ module rbf_fill_stage
   logic                      valid_q;
   logic [FILL_ADDR_BITS-1:0] addr_q;
   logic [BEAT_BITS-1:0]      data_q;
+  logic                      port_up;
 
-  assign accept = port_valid & ready_q;
+  rbf_reset_sync u_port_reset (
+    .clk(clk),
+    .rst_in_n(rst_in_n),
+    .rst_out_n(port_up)
+  );
+
+  assign port_ready = ready_q & port_up;
+  assign accept = port_valid & port_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -47,7 +58,6 @@ module rbf_fill_stage
     data_q <= port_data;
   end
 
-  assign port_ready = ready_q;
   assign slice_valid = valid_q;
   assign slice_addr = addr_q;
   assign slice_data = data_q;

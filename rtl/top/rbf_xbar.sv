@@ -14,6 +14,7 @@ module rbf_xbar
 (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                rst_in_n,
   input  logic                                test_mode,
   input  logic [6:0]                          meta_base,
 
@@ -309,6 +310,15 @@ module rbf_xbar
   // crossbar and write channel registers
   logic [CHANNELS-1:0]  crossbar_valid;
   logic [CHANNELS-1:0]  output_valid;
+  logic                 channels_up;
+
+  // The channels' valid is gated by a reset synchronizer of its own, which
+  // asserts as rst_in_n falls, so that no edge in a core reset passes a beat.
+  rbf_reset_sync u_channel_reset (
+    .clk(clk),
+    .rst_in_n(rst_in_n),
+    .rst_out_n(channels_up)
+  );
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
     logic                 crossbar_clk;
@@ -373,7 +383,7 @@ module rbf_xbar
       end
     end
 
-    assign wch_valid[c] = output_valid[c];
+    assign wch_valid[c] = output_valid[c] & channels_up;
     assign wch_addr[c] = output_addr;
     assign wch_data[c] = output_data;
     assign wch_strb[c] = output_strb;
