@@ -14,10 +14,14 @@ file mkdir $build/views
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
+# A routed stage's views take the wires that the stage itself was timed on,
+# extracted from its DEF with the vias' resistance (flow/extract.tcl).
 if {[string match 6_* $::env(VIEW_STAGE)]} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/views.$corner.spef
-  read_spef $build/views.$corner.spef
+  set stage_spef $build/$::env(VIEW_STAGE).spef
+  if {![file exists $stage_spef]} {
+    error "views: no extraction of $::env(VIEW_STAGE) at $stage_spef"
+  }
+  read_spef $stage_spef
 } else {
   estimate_parasitics -placement
 }
