@@ -67,7 +67,9 @@ Port                      Dir  Clock  Description
 
 A line is filled as two beats, half 0 then half 1, with no beat of another line
 between them on that port. A beat writes its half of the line and marks the
-line dirty; half 0 also writes the tag. Beats of one port are written in the
+line dirty, and half 0 also writes the tag. A line counts as dirty from the
+classification of its half 0 in the slice, two edges after acceptance, also
+while that beat waits in the fill queue. Beats of one port are written in the
 order in which they were accepted, and a later beat to the same line overwrites
 an earlier one. ``fillN_ready`` is registered and is low while the core is in
 reset, while the slice's memory BIST is closing or running, and when the
@@ -88,18 +90,19 @@ Port                  Dir  Clock  Description
 Accepting a command starts a flush. Every line that is dirty at that moment is
 written back to DRAM exactly once, together with its metadata record, and the
 dirty state of those lines is cleared. ``ctx_ready`` is low from the acceptance
-until ``ctx_done``, while the core is in reset, and while any slice's memory
-BIST is closing or running. ``ctx_done`` rises only when every line of the
-flush and every record beat has left on the write channels and every channel
-credit has come back. A flush in which no line is dirty still ends with a
-``ctx_done`` pulse.
+through the cycle in which ``ctx_done`` is high, while the core is in reset,
+and while any slice's memory BIST is closing or running. ``ctx_done`` rises
+only when every line of the flush and every record beat has left on the write
+channels and every channel credit has come back. A flush in which no line is
+dirty still ends with a ``ctx_done`` pulse.
 
 A fill beat accepted on the same edge as the command belongs to the flushed
-context: it is written before the snapshot and is flushed. A fill beat accepted
-on any later edge belongs to the new context. If it addresses a line of the
-flush whose read has not yet issued, it waits until that read has issued, so
-the flush carries the old data. The one exception is the second half of a line
-whose first half was accepted before the command (see Hazards).
+context. Its line is in the snapshot and is flushed with that beat's data. A
+fill beat accepted on any later edge belongs to the new context. If it
+addresses a line of the flush whose read has not yet issued, it waits until
+that read has issued, so the flush carries the old data. The one exception is
+the second half of a line whose first half was accepted before the command
+(see Hazards).
 
 Write channels (``N`` = 0 to 3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -146,7 +149,8 @@ The port is a four-phase handshake: the requester raises ``csr_req`` with
 address, data and direction, the cluster performs the access and raises
 ``csr_ack``, the requester lowers ``csr_req``, and the cluster lowers
 ``csr_ack``. A new request may start once ``csr_ack`` is low. An access to an
-address that is not mapped completes normally, reads 0 and writes nothing.
+address that is not mapped completes normally, reads 0 and writes nothing. An
+address whose bits 1:0 are not 0 is not mapped.
 
 Output data
 -----------
@@ -207,6 +211,11 @@ Bank slots
 A flush runs in slots ``t`` = 0 to 15, starting at 0. In slot ``t`` slice ``s``
 reads only lines of bank ``(s mod 4 + 8 (s div 4) + t) mod 16``. Within a bank a
 slice reads color lines before depth lines, each in increasing ``index[7:4]``.
+A line whose half 1 is not yet written when its turn comes is read once it is,
+after the bank's later lines. For example, take a bank that holds the color
+lines with ``index[7:4]`` = 2 and 8, and half 1 of line 2 accepted on the
+command's edge. Line 8 is read on edge 4 and its first beat leaves from edge
+15, and line 2 then goes out from edge 17 (edges as in Latency and rate).
 The cluster moves to the next slot once every slice has at most ``SLOT_LEAD``
 lines left in its bank; a slice finishes the lines of its old bank before it
 starts on its new one. Slots in which no slice holds a pending line are
@@ -217,9 +226,12 @@ Latency and rate
 
 Edges are counted from the edge on which ``ctx_valid`` and ``ctx_ready`` are
 both high (edge 0 here). For a slice whose slot-0 bank holds a line that can be
-read, that line's read issues on edge 4. When the channel is free, its first
-beat is driven on ``wchN_valid`` from edge 15, and no later than edge 17.
-When two slices that share a channel both have such a line, one of them is a
+read, that line's read issues on edge 4. At eight lanes, when the channel is
+free, its first beat is driven on ``wchN_valid`` from edge 15 (the receiver
+takes it on edge 16), and no later than edge 17. With fewer lanes it is later
+by the hold of the first-beat request (RBF cluster specification, section
+Write channel grants), from edge 21 at two lanes and edge 17 at five. When two
+slices that share a channel both have such a line, one of them is a
 cycle later.
 
 A slice reads one line every ``16/LANES`` cycles on average while its egress
@@ -236,7 +248,7 @@ Hazards
    * - Case
      - Outcome
    * - Fill beat accepted on the command's edge
-     - Belongs to the flushed context; its line is flushed with it.
+     - Belongs to the flushed context. Its line is in the snapshot and is flushed with that beat's data.
    * - Fill beat after the command, to a line of the flush
      - Waits until that line's read has issued; the flush carries the old data. Later beats on that port wait behind it.
    * - Fill beat after the command, to a line not in the flush
@@ -248,14 +260,14 @@ Hazards
    * - Two fills to one line
      - Written in order; the later wins.
    * - Context command during a flush
-     - ``ctx_ready`` is low until ``ctx_done``.
+     - ``ctx_ready`` is low through the cycle in which ``ctx_done`` is high.
    * - Context command while a BIST closes or runs
      - ``ctx_ready`` is low; the command waits at the port.
    * - BIST start with a dirty or pending line, a fill in flight,
        or a context command accepted during the closing window
      - Refused: ``BIST_STATUS.refused`` is set, no memory is touched, and the fill port reopens.
    * - Channel with no credit
-     - Its beats wait in the slices; every other channel goes on.
+     - Its beats wait in the slices, and nothing is dropped. A slice whose queues fill with them stops reading, and then the slot cannot advance, so in time every channel waits. The flush goes on when the credits return.
    * - Credit pulse when the channel already holds 32 credits
      - A receiver fault. The count is not raised beyond 32.
    * - Register access to an unmapped address
@@ -274,29 +286,64 @@ First edge after ``rst_n`` rises        Inputs are ignored until the core's rese
 ======================================  ====================================================================================
 
 Each reset is asserted asynchronously and released on the second rising edge of
-its own clock after the reset input rises.
+its own clock after the reset input rises. A reset pulse of any width has its
+full effect. Either clock may stop while its own reset is held low.
 
 Registers
 ---------
 
 Addresses are byte addresses on the register port. ``0x0000`` to ``0x00FF`` are
 the top's registers; ``0x1000 + 0x100 s`` to ``0x10FF + 0x100 s`` are slice
-``s``'s. Reserved bits read 0.
+``s``'s. Reserved bits read 0 and are ignored on writes. Write-only registers
+read 0.
 
 Top registers
 ~~~~~~~~~~~~~
 
-=========  =============  ======  ===========  ==============================================================
-Offset     Name           Access  Reset        Contents
-=========  =============  ======  ===========  ==============================================================
-``0x00``   ``ID``         RO      0x52424601   Design identifier
-``0x04``   ``CONFIG``     RO                   ``[3:0]`` lanes, ``[7:4]`` slices (8), ``[13:8]`` channel credits (32)
-``0x08``   ``META_BASE``  RW      0x80000000   ``[31:25]`` high bits of every record address; other bits read 0
-``0x0C``   ``STATUS``     RO      0            ``[0]`` flush running, ``[1]`` any slice's BIST busy, ``[7:4]`` current slot
-``0x10``   ``CTX_ID``     RO      0            ``[7:0]`` id of the last accepted command
-``0x14``   ``CREDITS``    RO      0x20202020   Byte ``N``: credits held for channel ``N``
-``0x18``   ``FLUSHES``    RO      0            ``[15:0]`` completed flushes, wrapping
-=========  =============  ======  ===========  ==============================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 7 11 62
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - ``0x00``
+     - ``ID``
+     - RO
+     - 0x52424601
+     - Design identifier
+   * - ``0x04``
+     - ``CONFIG``
+     - RO
+     -
+     - ``[3:0]`` lanes, ``[7:4]`` slices (8), ``[13:8]`` channel credits (32)
+   * - ``0x08``
+     - ``META_BASE``
+     - RW
+     - 0x80000000
+     - ``[31:25]`` high bits of every record address, other bits read 0. A write applies to the record beats that leave after it, so write it only while no flush runs.
+   * - ``0x0C``
+     - ``STATUS``
+     - RO
+     - 0
+     - ``[0]`` flush running, ``[1]`` any slice's BIST busy, ``[7:4]`` current slot, 0 while no flush runs
+   * - ``0x10``
+     - ``CTX_ID``
+     - RO
+     - 0
+     - ``[7:0]`` id of the last accepted command
+   * - ``0x14``
+     - ``CREDITS``
+     - RO
+     - 0x20202020
+     - Byte ``N``: credits held for channel ``N``. A credit counts as used from its grant, nine edges before its beat leaves.
+   * - ``0x18``
+     - ``FLUSHES``
+     - RO
+     - 0
+     - ``[15:0]`` completed flushes, wrapping
 
 Slice registers
 ~~~~~~~~~~~~~~~
@@ -314,7 +361,8 @@ Offset     Name              Access  Reset  Contents
 The tag array word of a line is ``{state[15:0], tag[15:0]}``, with
 ``state[0]`` the valid bit and the other state bits 0. Half 0 of a fill writes
 ``{16'h0001, tag}``. ``TAG_READ`` starts a read that waits for a free cycle of
-the tag array. ``TAG_DATA[31]`` clears when ``TAG_READ`` is written and sets
+the tag array. A ``TAG_READ`` written while a BIST runs is carried out after
+the run. ``TAG_DATA[31]`` clears when ``TAG_READ`` is written and sets
 when the word is in; ``TAG_DATA`` then holds the tag in bits 15:0 and
 ``state[0]`` in bit 16, other bits 0.
 
