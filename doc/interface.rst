@@ -276,14 +276,20 @@ Hazards
 Resets
 ------
 
-======================================  ====================================================================================
-Event                                   Outcome
-======================================  ====================================================================================
-``rst_n`` low (core reset)              Dirty and pending state, queues, credits and slots are cleared, so every line becomes clean. Tags and data stay in the macros. ``fillN_ready``, ``ctx_ready`` and ``wchN_valid`` are low and ``ctx_done`` does not pulse. Registers in the core domain return to their reset values.
-``rst_n`` low, register port            The register port does not acknowledge. A request that is held high is carried out once both domains are out of reset.
-``reg_rst_n`` low (register reset)      ``csr_ack`` is low. The core keeps running; fills, flushes and BIST go on. A request held across the reset is carried out again after it ends.
-First edge after ``rst_n`` rises        Inputs are ignored until the core's reset synchronizer releases, two ``clk`` edges after ``rst_n`` rises; after that the ports behave as after power-up. The first accepted beat or command is handled like any other.
-======================================  ====================================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Event
+     - Outcome
+   * - ``rst_n`` low (core reset)
+     - Dirty and pending state, queues, credits and slots are cleared, so every line becomes clean. Tags and data stay in the macros. Registers in the core domain return to their reset values. ``fillN_ready``, ``ctx_ready``, ``ctx_done`` and ``wchN_valid`` are low from the moment ``rst_n`` falls until the core is out of reset, so no clock edge during a core reset transfers anything.
+   * - ``reg_rst_n`` low (register reset)
+     - The core keeps running, and fills, flushes and BIST go on.
+   * - Either reset low, register port
+     - ``csr_ack`` is low from the moment ``reg_rst_n`` or ``rst_n`` falls. The port is reset in both clock domains at once, and each domain is released two edges of its own clock after both resets are high. A request whose acknowledge had not been given when the reset fell is carried out once both domains are out of reset. For a write, the value is then in the register when ``csr_ack`` rises.
+   * - ``rst_n`` rises
+     - Inputs are ignored until the core's reset synchronizer releases, two ``clk`` edges after ``rst_n`` rises. After that the ports behave as after power-up, and the first accepted beat or command is handled like any other.
 
 Each reset is asserted asynchronously and released on the second rising edge of
 its own clock after the reset input rises. A reset pulse of any width has its

@@ -314,14 +314,22 @@ Each reset is asserted asynchronously and released through a two-flop
 synchronizer in its own domain. Every other register uses a synchronous reset,
 because ASAP7's scan flops have none. Each slice synchronizes ``rst_n`` itself.
 
-A reset of one domain alone leaves the other running. A core reset clears the
-dirty, pending and queue state, credits and slots, closes the fill and context
-ports, and stops the register port from acknowledging. A register reset clears
-only the register port. The handshake logic on both sides of the register port
-is also held in reset while the other domain is in reset (each domain's reset
-crosses into the other through a synchronizer), so the two sides always restart
-together, and a request that is held across a reset is carried out once both
-are out of reset.
+A synchronous reset acts only on a clock edge, so the port registers alone
+could still transfer a beat or a command in a core reset. ``fillN_ready``,
+``ctx_ready``, ``ctx_done`` and each ``wchN_valid`` are therefore the AND of
+their register with a reset synchronizer beside the port that asserts
+asynchronously from ``rst_n``, and the port accepts on the same gated signal.
+They fall with ``rst_n`` and stay low until the core is out of reset.
+
+A core reset also clears the dirty, pending and queue state, credits and
+slots. A register reset leaves the core running. Either reset resets the
+register port. Its ``reg_clk`` side is reset through a synchronizer on
+``reg_clk`` whose input is ``reg_rst_n`` AND ``rst_n``, and its ``clk`` side
+through one on ``clk`` whose input is ``rst_n`` AND ``reg_rst_n``. Both assert
+asynchronously, so a reset of any width resets both sides at once and
+``csr_ack`` falls with it. Both sides release two edges of
+their own clock after both resets are high, and a request that had not been
+acknowledged when the reset fell is then carried out.
 
 Register port crossing
 ~~~~~~~~~~~~~~~~~~~~~~
