@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Rate run at each lane count from 2 to 8; a slice must flush a line every 16/LANES cycles,
-# so line_interval_x100 * lanes may not exceed 1600.
+# so line_interval_x100 (the worse of the one-tag and three-tag workloads) * lanes may not
+# exceed 1600.
 # Usage: tests/lane_rate.sh            build and run every lane count
 #        tests/lane_rate.sh --logs DIR check the logs DIR/lanes_N.log of an earlier run
 set -u
@@ -25,11 +26,13 @@ else
 fi
 
 failed=0
-printf '%-6s %-12s %-18s %-10s %s\n' lanes "bench lanes" line_interval_x100 product verdict
+printf '%-6s %-12s %-8s %-10s %-18s %-10s %s\n' lanes "bench lanes" "one tag" "three tags" line_interval_x100 product verdict
 for lanes in 2 3 4 5 6 7 8; do
   log="$logs/lanes_$lanes.log"
   reported=$(sed -n 's/^FIGURE lanes \([0-9]*\).*/\1/p' "$log" 2>/dev/null | tail -1)
   interval=$(sed -n 's/^FIGURE line_interval_x100 \([0-9]*\).*/\1/p' "$log" 2>/dev/null | tail -1)
+  one_tag=$(sed -n 's/^FIGURE line_interval_one_tag_x100 \([0-9]*\).*/\1/p' "$log" 2>/dev/null | tail -1)
+  three_tags=$(sed -n 's/^FIGURE line_interval_three_tags_x100 \([0-9]*\).*/\1/p' "$log" 2>/dev/null | tail -1)
   if [ -z "$interval" ] || [ -z "$reported" ]; then
     verdict="FAIL (no figure)"
     product=-
@@ -41,7 +44,8 @@ for lanes in 2 3 4 5 6 7 8; do
     if [ "$product" -le 1600 ]; then verdict=PASS; else verdict="FAIL (over 1600)"; fi
   fi
   case $verdict in PASS) ;; *) failed=$((failed + 1)) ;; esac
-  printf '%-6s %-12s %-18s %-10s %s\n' "$lanes" "${reported:--}" "${interval:--}" "$product" "$verdict"
+  printf '%-6s %-12s %-8s %-10s %-18s %-10s %s\n' "$lanes" "${reported:--}" "${one_tag:--}" "${three_tags:--}" \
+    "${interval:--}" "$product" "$verdict"
 done
 echo "$((7 - failed)) passed, $failed failed"
 [ "$failed" -eq 0 ]
