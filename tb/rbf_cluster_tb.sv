@@ -5,6 +5,7 @@ module rbf_cluster_tb;
 
   localparam int CSR_LIMIT = 400;
   localparam int SETTLE = 24;
+  localparam realtime REG_HALF_PERIOD = 2.5;
 
   // Clocks and resets
 
@@ -22,8 +23,12 @@ module rbf_cluster_tb;
   // The odd picosecond offset keeps reg_clk edges away from clk edges.
   initial begin
     #1.713;
-    forever #2.5 reg_clk = ~reg_clk;
+    forever #(REG_HALF_PERIOD) reg_clk = ~reg_clk;
   end
+
+  realtime reg_clk_edge_time = 0.0;
+
+  always @(reg_clk) reg_clk_edge_time = $realtime;
 
   // Design ports
 
@@ -441,6 +446,7 @@ module rbf_cluster_tb;
     end
     flush_count_model = 0;
     ctx_id_model = '0;
+    meta_base_model = META_BASE_RESET;
     powered = 1'b1;
   endtask
 
@@ -859,6 +865,20 @@ module rbf_cluster_tb;
   logic [31:0] csr_rdata_seen = '0;
   int csr_ack_cycle = 0;
   bit core_reset_quiet_csr = 1'b0;
+  bit core_reset_fell = 1'b0;
+  bit watch_ack_in_reset = 1'b0;
+
+  // A core reset takes csr_ack down at once, even with csr_req high, and no
+  // acknowledge may rise until rst_n is high again.
+  always @(negedge rst_n) begin
+    core_reset_fell = 1'b1;
+    #0.001;
+    if (watch_ack_in_reset && csr_ack !== 1'b0) fail($sformatf("csr_ack is %b 1 ps after rst_n fell", csr_ack));
+  end
+
+  always @(posedge csr_ack) begin
+    if (watch_ack_in_reset && rst_n !== 1'b1) fail("csr_ack rose while rst_n was low");
+  end
 
   always @(posedge reg_clk) begin
     if (reg_rst_n !== 1'b1) begin
@@ -874,7 +894,7 @@ module rbf_cluster_tb;
         if (csr_ack === 1'b1 && csr_ack_seen === 1'b0 && csr_req_seen !== 1'b1) begin
           fail("csr_ack rose with no request");
         end
-        if (csr_ack === 1'b0 && csr_ack_seen === 1'b1 && csr_req_seen === 1'b1) begin
+        if (csr_ack === 1'b0 && csr_ack_seen === 1'b1 && csr_req_seen === 1'b1 && !core_reset_fell) begin
           fail("csr_ack fell while csr_req was high");
         end
         if (csr_ack === 1'b1 && csr_ack_seen === 1'b1 && !csr_write_seen && csr_rdata !== csr_rdata_seen) begin
@@ -890,6 +910,7 @@ module rbf_cluster_tb;
     csr_req_seen = csr_req;
     csr_write_seen = csr_write;
     csr_rdata_seen = csr_rdata;
+    core_reset_fell = 1'b0;
   end
 
   // register requests waiting for the handshake process
@@ -2432,6 +2453,18 @@ module rbf_cluster_tb;
     check_flush_registers();
     check_all_clean();
     reset_after_fill();
+
+    // core reset between two edges
+    fill_gap_percent[0] = 0;
+    reset_at_offered_ports(0.96);
+    reset_at_offered_ports(0.4);
+    reset_at_offered_ports(0.06);
+    reset_during_beats(1'b0);
+    reset_during_beats(1'b1);
+
+    register_reset_at_ack(0.3);
+    register_reset_at_ack(1.2);
+    register_reset_at_ack(2.3);
   endtask
 
   // A beat is classified two edges after the port takes it. A core reset that falls between those
@@ -2483,6 +2516,140 @@ module rbf_cluster_tb;
     end
     for (int s = 0; s < SLICES; s++) check_tag(s, 1'b0, index[s]);
     check_all_clean();
+  endtask
+
+  // A core reset that falls between edges E-1 and E must close the ports at once, so that nothing is
+  // handed over on E. The fall comes the given fraction of a period before E.
+  task automatic reset_at_offered_ports(real ahead);
+    logic [511:0] line;
+    bit handed_beat;
+    bit handed_command;
+    int start;
+    line = random_line();
+    tick(SETTLE);
+    push_half(0, 1'b0, bank_index(int'(ahead * 10.0), 12), tag_of(0, 150), 1'b0, line[255:0]);
+    request_command(8'h71);
+
+    // edge E-1 offers the beat and the command
+    @(posedge clk);
+    #0.01;
+    if (fill_valid[0] !== 1'b1 || ctx_valid !== 1'b1 || fill_ready !== 8'hFF || ctx_ready !== 1'b1) begin
+      fail($sformatf("bench fault: after edge E-1 fill0_valid %b ctx_valid %b fill_ready %b ctx_ready %b",
+                     fill_valid[0], ctx_valid, fill_ready, ctx_ready));
+    end
+    #(period_ns * (1.0 - ahead) - 0.01);
+    rst_n = 1'b0;
+    #0.001;
+    check_quiet($sformatf("1 ps after rst_n fell %0.0f ps before a clk edge", period_ns * ahead * 1000.0));
+
+    // what the requesters see just before E
+    #(period_ns * ahead - 0.016);
+    handed_beat = fill_valid[0] === 1'b1 && fill_ready[0] === 1'b1;
+    handed_command = ctx_valid === 1'b1 && ctx_ready === 1'b1;
+    if (handed_beat) fail("fill0_ready is high 15 ps before the first clk edge of a core reset, so half 0 is handed over");
+    if (handed_command) begin
+      fail("ctx_ready is high 15 ps before the first clk edge of a core reset, so the command is handed over");
+      ctx_request = 1'b0;
+    end
+
+    tick(4);
+    #(period_ns * 0.13);
+    rst_n = 1'b1;
+    tick(12);
+
+    // A command handed over waits for its ctx_done, and one held across the reset is carried out.
+    if (handed_command) begin
+      start = cycle;
+      while (ctx_done !== 1'b1 && cycle - start < 200) tick();
+      if (ctx_done !== 1'b1) fail("no ctx_done in 200 cycles for the command handed over on the first edge of reset");
+    end else begin
+      wait_flush(400);
+      if (last_lines != 0) fail($sformatf("the flush after the reset carried %0d lines", last_lines));
+    end
+    check_line_status(0, 4'h0);
+  endtask
+
+  // Core reset between two edges while beats are up on the write channels. A pulse rises again before
+  // the next edge, so the monitor never sees rst_n low and the model is reset here.
+  task automatic reset_during_beats(bit pulse);
+    logic [3:0] busy;
+    int start;
+    set_credit_delay(-1, 1, 1);
+    for (int s = 0; s < SLICES; s++) begin
+      for (int k = 0; k < 16; k++) push_line(s, k[0], bank_index(k, 6), tag_of(s, 152 + int'(pulse)), make_line(FORMAT_RAW));
+    end
+    wait_fills();
+    request_command(8'h72);
+    wait_command();
+
+    // wait for beats on every channel
+    start = cycle;
+    do begin
+      @(posedge clk);
+      #0.01;
+      busy = wch_valid;
+    end while (busy != 4'hF && cycle - start < 100);
+    if (busy == 4'h0) fail("no write channel had a beat before the core reset");
+
+    #(period_ns * 0.7 - 0.01);
+    rst_n = 1'b0;
+    if (pulse) begin
+      apply_core_reset();
+      core_high_edges = 0;
+    end
+    #0.001;
+    check_quiet($sformatf("1 ps after rst_n fell, with beats on channels %b", busy));
+    if (pulse) begin
+      #(period_ns * 0.15);
+      rst_n = 1'b1;
+      #(period_ns * 0.15 - 0.016);
+      check_quiet("15 ps before the first clk edge after a core reset pulse");
+    end else begin
+      #(period_ns * 0.3 - 0.016);
+      check_quiet("15 ps before the first clk edge of a core reset");
+      tick(4);
+      #(period_ns * 0.13);
+      rst_n = 1'b1;
+    end
+
+    tick(12);
+    csr_expect(REG_CREDITS, 32'h2020_2020, '1, "CREDITS after a core reset during beats");
+    check_all_clean();
+    flush(8'h73, 400);
+    if (last_lines != 0) fail($sformatf("the flush after the reset carried %0d lines", last_lines));
+  endtask
+
+  // Register reset while csr_ack is high and csr_req is still held. The fall comes the given time after
+  // the falling reg_clk edge on which the requester saw csr_ack.
+  task automatic register_reset_at_ack(real offset);
+    int waited;
+    wait (!csr_job_pending);
+    @(negedge reg_clk);
+    csr_req = 1'b1;
+    csr_write = 1'b0;
+    csr_addr = REG_ID;
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+    end while (csr_ack !== 1'b1 && waited < CSR_LIMIT);
+    if (csr_ack !== 1'b1) fail("ID read before the register reset not acknowledged");
+
+    #(offset);
+    reg_rst_n = 1'b0;
+    #0.001;
+    if (csr_ack !== 1'b0) fail($sformatf("csr_ack is %b 1 ps after reg_rst_n fell", csr_ack));
+    #(REG_HALF_PERIOD - offset - 0.011);
+    if (csr_ack !== 1'b0) fail("csr_ack is high 10 ps before the first reg_clk edge of a register reset");
+
+    // the requester is in reset too
+    @(negedge reg_clk);
+    csr_req = 1'b0;
+    repeat (3) @(posedge reg_clk);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    repeat (2) @(posedge reg_clk);
+    csr_expect(REG_ID, ID_VALUE, '1, "ID after a register reset at csr_ack");
   endtask
 
   // channel sharing, slow channels across slot changes, and fills next to the command
@@ -2669,6 +2836,70 @@ module rbf_cluster_tb;
     wait_fills();
     for (int s = 0; s < SLICES; s++) check_tag_held(s, s[0], bank_index(s + 3, 9));
     flush(8'h5B);
+
+    // META_BASE writes with a core reset inside the handshake
+    watch_ack_in_reset = 1'b1;
+    foreach (short_resets[k]) begin
+      foreach (short_delays[d]) meta_write_across_reset(short_delays[d], short_resets[k]);
+    end
+    foreach (long_resets[k]) begin
+      meta_write_across_reset(5.0, long_resets[k]);
+      meta_write_across_reset(15.0, long_resets[k]);
+    end
+    watch_ack_in_reset = 1'b0;
+    note($sformatf("%0d of %0d META_BASE writes had their core reset inside the handshake", writes_in_handshake,
+                   writes_across_reset));
+    csr_write_reg(REG_META_BASE, META_BASE_RESET);
+    csr_expect(REG_META_BASE, META_BASE_RESET, '1, "META_BASE");
+  endtask
+
+  int short_resets [5] = '{1, 2, 4, 8, 16};
+  real short_delays [5] = '{5.0, 10.0, 15.0, 18.0, 20.0};
+  int long_resets [3] = '{20, 50, 100};
+  int writes_across_reset = 0;
+  int writes_in_handshake = 0;
+
+  function automatic bit near_reg_clk_edge();
+    realtime since;
+    since = $realtime - reg_clk_edge_time;
+    return since < 0.05 || since > REG_HALF_PERIOD - 0.05;
+  endfunction
+
+  // 0.2 or 0.35 of a period after a falling clk edge, and at least 50 ps from any reg_clk edge
+  task automatic between_clock_edges();
+    @(negedge clk);
+    #(period_ns * 0.2);
+    if (near_reg_clk_edge()) #(period_ns * 0.15);
+  endtask
+
+  // A write whose csr_ack the requester has not seen when rst_n falls must be carried out after the
+  // reset. One that was answered before is undone by the reset, which restores META_BASE.
+  task automatic meta_write_across_reset(real delay, int cycles);
+    bit answered;
+    realtime request;
+    realtime fall;
+    answered = 1'b0;
+    fork
+      csr_write_reg(REG_META_BASE, 32'h0800_0000);
+      begin
+        @(posedge csr_req);
+        request = $realtime;
+        #(delay);
+        between_clock_edges();
+        answered = csr_req !== 1'b1;
+        rst_n = 1'b0;
+        fall = $realtime;
+        repeat (cycles - 1) @(negedge clk);
+        between_clock_edges();
+        rst_n = 1'b1;
+      end
+    join
+    writes_across_reset++;
+    if (!answered) writes_in_handshake++;
+    csr_expect(REG_ID, ID_VALUE, '1, "ID after a write across a core reset");
+    csr_expect(REG_META_BASE, answered ? META_BASE_RESET : 32'h0800_0000, '1,
+               $sformatf("META_BASE after a %0d-cycle core reset from %0.3f ns, %0.2f ns after csr_req rose",
+                         cycles, fall, fall - request));
   endtask
 
   // random traffic, random credit delays and commands at random times
