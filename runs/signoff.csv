@@ -1,14 +1,15 @@
 name,figure,value
-rbf_slice,bench_cycles,3058
+rbf_slice,bench_cycles,2916
 rbf_slice,bench_flush_latency_cycles,16
 rbf_slice,bench_flush_latency_shared_cycles,17
 rbf_slice,bench_lanes,8
+rbf_slice,bench_line_interval_one_tag_x100,200
 rbf_slice,bench_line_interval_three_tags_x100,567
-rbf_slice,bench_line_interval_x100,200
+rbf_slice,bench_line_interval_x100,567
 rbf_slice,bench_shared_beats_per_cycle_x100,311
 rbf_slice,bench_sparse_flush_cycles,55
-rbf_slice,bench_virus_from_ns,436.6
-rbf_slice,bench_virus_to_ns,2699.5
+rbf_slice,bench_virus_from_ns,426.2
+rbf_slice,bench_virus_to_ns,2584.1
 rbf_slice,cell_area_um2,8201.59
 rbf_slice,core_area_um2,31760.5
 rbf_slice,die_area_um2,31760.5
@@ -17,7 +18,7 @@ rbf_slice,exceptions,6
 rbf_slice,hold_slack_ns,0.010203
 rbf_slice,max_delays_ns,10.7407
 rbf_slice,period_ns,0.74074
-rbf_slice,power_mw,78.3705
+rbf_slice,power_mw,78.6353
 rbf_slice,setup_slack_ns,0.018793
 rbf_slice,synth_cells,35847
 rbf_slice,timed_endpoints,56876
