@@ -119,6 +119,42 @@ if {[info exists hold_cell_sizes]} {
   puts "ECO: hold cells stepped down $steps sizes"
 }
 
+# The global-route stage pads hold on its estimated wires, and the routed
+# block can need less: on the cluster of a2539d7 a fill input kept 41 ps of
+# hold slack at FF behind ten hold buffers and missed setup at SS by 17.5 ps.
+# On each path within the setup margin, a hold buffer is taken out while the
+# hold slack through it exceeds the hold margin by its own fastest delay.
+if {[info exists eco_hold_buffer_removal]} {
+  set candidates {}
+  foreach path [find_timing_paths -path_delay max -slack_max $eco_setup_margin -group_path_count 100000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [get_cells -of_objects $pin]
+      if {[string match hold* [get_full_name $inst]] && [string match BUF* [get_property $inst ref_name]]} {
+        lappend candidates [get_full_name $inst]
+      }
+    }
+  }
+  set removed 0
+  foreach name [lsort -unique $candidates] {
+    set output [get_pins $name/Y]
+    set input [get_pins $name/A]
+    if {[get_property $output slack_max] >= $eco_setup_margin} {
+      continue
+    }
+    set delay [expr {min([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise],
+                         [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}]
+    if {[get_property $output slack_min] - $delay > $hold_margin} {
+      remove_buffers [get_cells $name]
+      incr removed
+    }
+  }
+  puts "ECO: $removed of [llength [lsort -unique $candidates]] hold buffers on late paths taken out"
+}
+
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
 detailed_placement
@@ -135,6 +171,49 @@ routed_report 6_eco
 # routed and extracted; seven resized cells on those wires took it to -8.7.
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -skip_pin_swap
+# Buffers on late paths are tried in faster sizes, one at a time, and each
+# size is kept only if the endpoint gains and keeps its hold margin. On the
+# cluster of a2539d7 the repair left three low-leakage BUFx2 on
+# a 400 um spine path at 70 to 90 ps each, 17.6 ps short, and the same
+# cells as SLVT BUFx4f took it to +77.6 ps.
+if {[info exists eco_buffer_sizes]} {
+  set resized 0
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 10000 -endpoint_path_count 1] {
+    set endpoint [get_property $path endpoint]
+    set buffers {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output"} {
+        set inst [get_cells -of_objects $pin]
+        if {[string match BUF* [get_property $inst ref_name]]} {
+          lappend buffers [get_full_name $inst]
+        }
+      }
+    }
+    foreach name $buffers {
+      set inst [get_cells $name]
+      set master [get_property $inst ref_name]
+      set best $master
+      set best_slack [get_property $endpoint slack_max]
+      foreach size $eco_buffer_sizes {
+        if {$size eq $master} {
+          continue
+        }
+        replace_cell $inst [lindex [get_lib_cells */$size] 0]
+        set slack [get_property $endpoint slack_max]
+        if {$slack > $best_slack + 0.5 && [get_property $endpoint slack_min] >= $hold_margin} {
+          set best $size
+          set best_slack $slack
+        }
+      }
+      replace_cell $inst [lindex [get_lib_cells */$best] 0]
+      if {$best ne $master} {
+        incr resized
+      }
+    }
+  }
+  puts "ECO: $resized buffers on late paths resized"
+}
 # Hold again on the same extracted wires, where the block asks for it: the
 # first round's hold repair reads global routes for the nets that it
 # changes, and on the top with 6 um M8 and M9 straps nine fill inputs of

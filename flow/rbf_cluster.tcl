@@ -333,6 +333,11 @@ set eco_slew_margin 15
 # Setup slack that the ECO aims for, so that its repair works on every
 # endpoint near the limit and not only on those that fail
 set eco_setup_margin 15
+# Hold buffers that the routed block does not need come out on late paths
+set eco_hold_buffer_removal 1
+# Buffer sizes that the ECO tries on late paths, on the extracted wires
+set eco_buffer_sizes {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+  BUFx12f_ASAP7_75t_SL}
 # Hold repair in the ECO's second round too (flow/eco.tcl), down to 5 ps of
 # setup: a hold cell takes about 4 ps at SS
 set eco_second_hold_setup_margin 5
