@@ -12,9 +12,16 @@ global_placement -skip_io -density $place_density
 place_block_pins
 
 global_placement -timing_driven -routability_driven -density $place_density
+set port_registers {}
+if {[info procs place_port_registers] ne ""} {
+  set port_registers [place_port_registers]
+}
 
 stitch_scan_chains $scan_chains $build/scan_chains.txt
 global_placement -incremental -timing_driven -density $place_density
+foreach register $port_registers {
+  $register setPlacementStatus PLACED
+}
 
 # A buffer at every port. buffer_ports passes by test_mode, which is under
 # case analysis, so it gets its own.

@@ -168,6 +168,103 @@ proc block_regions {} {
   }
 }
 
+# Registers that drive an output port directly or through one gate, and
+# those that a fill or context input reaches through one gate, are placed at
+# their port after the first timed placement, and stay there while the rest
+# is placed around them. The placer drew the ready and valid registers of
+# fill 0 170 um into the top, and fill0_ready and fill0_valid missed their
+# budgets by 25 and 9 ps.
+set port_register_inputs {fill* ctx_*}
+
+proc port_register_drivers {net depth gates} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(SDFH|DFF)} $master]} {
+      lappend found $inst
+    } elseif {$depth > 0} {
+      set gate [expr {![regexp {^(INV|BUF)} $master]}]
+      if {$gate && $gates == 0} {
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend found {*}[port_register_drivers [$input getNet] [expr {$depth - 1}] [expr {$gates - $gate}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc port_register_loads {net depth gates} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(SDFH|DFF)} $master]} {
+      if {[[$iterm getMTerm] getName] eq "D"} {
+        lappend found $inst
+      }
+    } elseif {$depth > 0} {
+      set gate [expr {![regexp {^(INV|BUF)} $master]}]
+      if {$gate && $gates == 0} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[port_register_loads [$output getNet] [expr {$depth - 1}] [expr {$gates - $gate}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc place_port_registers {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set inset [dbu 2.0]
+  set far [dbu 40.0]
+  set placed {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [string match test_* [$bterm getName]]} {
+      continue
+    }
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      set registers [port_register_drivers $net 3 1]
+    } else {
+      set registers {}
+      foreach pattern $::port_register_inputs {
+        if {[string match $pattern [$bterm getName]]} {
+          set registers [port_register_loads $net 3 1]
+        }
+      }
+    }
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+    foreach register $registers {
+      lassign [$register getLocation] register_x register_y
+      if {abs($register_x - $x) + abs($register_y - $y) > $far} {
+        $register setLocation $x $y
+        $register setPlacementStatus FIRM
+        lappend placed $register
+      }
+    }
+  }
+  puts "placement: [llength $placed] port registers moved to their ports"
+  return $placed
+}
+
 proc block_pin_groups {} {
   set core [[ord::get_db_block] getCoreArea]
   set width [microns [$core dx]]
