@@ -102,7 +102,26 @@ e3422a1  cluster  eco        -8.7    -13       +3.8   n/a       0    11,568 (69.
 553b2fc  cluster  groute     -40.8   -41,167   -0.9   10        n/a  11,051 (69.7%)
 553b2fc  cluster  route      -35.7   -3,077    -4.9   n/a       0    11,051 (69.7%)
 553b2fc  cluster  eco        +5.8    0         +1.1   n/a       0    11,226 (69.8%)
+a2539d7  cluster  synth      n/a     n/a       n/a    n/a       n/a  30,654 cells
+a2539d7  cluster  place      -60.0   -382      +22.7  n/a       n/a  8,701 (69.1%)
+a2539d7  cluster  cts        -76.3   -1,436    +6.2   n/a       n/a  9,673 (69.3%)
+a2539d7  cluster  groute     -73.7   -64,122   -0.1   n/a       n/a  11,674 (69.9%)
+a2539d7  cluster  route      -58.5   -24,606   +5.5   n/a       0    11,674 (69.9%)
+a2539d7  cluster  eco        -25.0   -11,352   +3.7   n/a       0    11,711 (69.9%)
+ca281d4  cluster  eco        -25.4   -28       +3.6   n/a       0    n/a
+a42d504  cluster  place      -102.7  -1,066    +22.1  n/a       n/a  8,353 (69.0%)
+a42d504  cluster  cts        -103.1  -4,421    +4.4   n/a       n/a  9,266 (69.2%)
+a42d504  cluster  groute     +1.0    0         +2.9   2,823     n/a  10,440 (69.5%)
+a42d504  cluster  route      -39.0   -24,807   -4.0   n/a       0    10,440 (69.5%)
+a42d504  cluster  eco        +14.3   0         +3.1   n/a       0    10,752 (69.6%)
 =======  =======  =========  ======  ========  =====  ========  ===  ===============
+
+The rows of commits a2539d7 and a42d504 come from one ``make BLOCK=rbf_cluster
+gds`` run each in the main build folder, on the gated port outputs and the
+slice views read from the slice's own extraction; the slice's filled DEF is
+the same byte for byte in both. The ca281d4 row is the ECO with hold buffer
+removal and buffer sizing on the routed top of a2539d7 (a worktree run;
+``cluster-ports.rst``). a42d504 adds the port registers placed at their ports.
 
 The rows of commit 553b2fc come from one ``make BLOCK=rbf_cluster gds`` run
 of a worktree whose slice build is that of the clean rebuild of 6936b68 (the
@@ -156,8 +175,8 @@ Records
 ==========================  ==================================================================
 Record                      Decision
 ==========================  ==================================================================
-`bench-rate.rst`_           Record beats ahead of the next bank's data, early room release;
-                            rate 266 to 200 (goal 200)
+`bench-rate.rst`_           Rate judged on the worse of one and three tags a bank: 567 at eight
+                            lanes against 200, a miss bound by the record channel
 `reset-xcheck.rst`_         Write-channel strobes reset to zero
 `protocol-models.rst`_      Three unsound ordering rules replaced; counterexamples in ``split``
 `synthesis-lanes.rst`_      Eight lanes kept, though four come nearer 38,000 cells
@@ -180,6 +199,10 @@ Record                      Decision
                             +2.1 ps in the flow, flat setup -2.8 to +4.1 ps
 `mutant-survivors.rst`_     Cases for slice survivors 25 and 102; three do not show at the
                             ports
+`port-resets.rst`_          Port outputs gated by reset synchronizers, register port reset by
+                            either reset; views on the stage's own extraction
+`cluster-ports.rst`_        Port registers at their ports, hold buffers out and faster buffers
+                            in the ECO: cluster -25.0 to +14.3 ps in the flow
 ==========================  ==================================================================
 
 .. _bench-rate.rst: bench-rate.rst
@@ -197,13 +220,15 @@ Record                      Decision
 .. _extraction.rst: extraction.rst
 .. _fill-inputs.rst: fill-inputs.rst
 .. _mutant-survivors.rst: mutant-survivors.rst
+.. _port-resets.rst: port-resets.rst
+.. _cluster-ports.rst: cluster-ports.rst
 
 Pictures
 --------
 
 ``rbf_slice.4_place.png`` is drawn from the placed DEF of the 9035d74 run by
 ``make image BLOCK=rbf_slice IMAGE_WIDTH=600``, which runs ``flow/image.tcl``.
-``rbf_cluster.4_place.png`` is the placed cluster of the 553b2fc build
+``rbf_cluster.4_place.png`` is the placed cluster of the a42d504 build
 (``IMAGE_WIDTH=400``): the band of ingress and input registers beside each
 slice, and the crossbar at mid-height.
 ``rbf_slice.6_final.png`` is the routed and filled slice of the d63d613 build

@@ -625,3 +625,32 @@ The rows func FF and shift TT come from the first run's reports, the others
 from the second's. The flow's own report read +5.77 ps setup and +1.10 ps
 hold on the same database. The slack check's verdict, the IR check and the routing check on
 this build are still to come.
+
+Gated ports and port registers (a42d504)
+----------------------------------------
+
+The cluster of a42d504 has the gated port outputs and the register port's
+combined resets (``port-resets.rst``), slice views on the slice's own
+extraction, port registers at their ports and the ECO's hold buffer removal
+and buffer sizing (``cluster-ports.rst``). It was judged in three partial
+runs, one group at a time (``signoff-rbf_cluster.txt``):
+
+- Function, layout and power: lock, size, structure, design, RTL comparison,
+  equivalence, coverage (100% of lines, 99.5% of branches), bench (16 of 16),
+  gatesim (24 of 24), crossings (8 of 8, with the register port's two new
+  reset synchronizers under the reset scheme), grid, mutants (96.7%, 95% in
+  control), macros, placement and power (the top's cells 38.5 mW) pass. The
+  goal ``flush_line_rate`` fails at 4536 against 1600 and is listed. Levels
+  failed because the slice's GDS had been written again after its own run.
+- Timing: slack passes in every mode and corner (setup +12.5 ps at func SS,
+  hold +1.6 ps at func and shift FF), and so do electrical, clocks (port
+  skew 29.9 ps, cluster skew 75.1 ps), SDC, constrained, exceptions, corners
+  and parasitics. It took 76 minutes beside the first run.
+- Levels passes after the slice's whole run was repeated on the same build
+  (SIGNOFF PASS).
+
+Not run on a42d504: routing, DRC, LVS and IR. The own checks (``make
+checks``) pass for outline, channels, SLVT share (top 14.6%) and IR (VDD
+1.79%, VSS 1.53% at 1.25 times the virus power), and fail for flat hold at FF
+(-3.99 ps, TNS -380 ps) and for the port registers at SS (174 of 11,656
+beyond 37 ps, worst a slice egress register at -46.5 ps); both are listed.
