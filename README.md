@@ -11,50 +11,51 @@ with 80 SRAM macros.
 
 ![Placed cluster, slices on the west, spine on the east](runs/rbf_cluster.4_place.png)
 
-**Status: not signed off.** The slice ends in **SIGNOFF PASS** in its whole
-sign-off run on the build of `553b2fc` (28 checks pass), as before on
-`d63d613` and on a clean rebuild of `fdf17c4`. The cluster of `553b2fc` takes
-three changes from a clean rebuild of `6936b68`: each slice pin takes the
-touching metal of its own net in the abstract, since the router's checker
-held the pins' end-of-line keep-outs against the abstract's merged
-obstructions; the top's M8 and M9 straps are 2 um wide on a 6 um pitch, which
-halves the drop at the slices' pins in the own IR check; and the ECO repairs
-hold a second time on its own routed wires. The cluster's flow reads setup
-+5.77 ps and hold +1.10 ps after the ECO with no router violation. Its whole
-sign-off run was stopped after 37 minutes with its 14 verdicts all passed
-(function, equivalence, crossings, coverage, mutants, placement). In partial
-runs after it LVS and power pass and every timing report printed is met
-(setup +19.1 ps at SS, hold +1.4 ps at FF); the slack check's verdict and the
-IR, routing and DRC checks have not judged this build. The new placement clocks some fill registers late: at FF
-47 port registers lie up to 38.5 ps from the mean arrival, against 37 ps, and
-flat hold misses by 8.8 ps at fill inputs, while flat setup is now met. The
-runs are recorded in [runs/cluster-signoff.rst](runs/cluster-signoff.rst),
-[runs/fill-inputs.rst](runs/fill-inputs.rst),
-[runs/extraction.rst](runs/extraction.rst) and
-[runs/slice-closure.rst](runs/slice-closure.rst). The RTL is frozen at commit
-`1ab5611`. [runs/](runs/README.rst) has the run table and a record of each
-run that decided something; the figures below name their run.
+**Status: not signed off.** Ports now close as their reset falls: every
+handshake output of the core is the AND of its register with a reset
+synchronizer beside the port, and each side of the register port is reset
+by either reset through a synchronizer of its own clock. The slice views are
+timed on the slice's own extraction, the top's port registers stand at their
+ports, and the ECO takes out hold buffers that the routed top does not need.
+Both levels were laid out again at `a42d504`.
+
+The slice ends in **SIGNOFF PASS** in its whole sign-off runs on the builds
+of `407c7f0` and `a42d504` ([runs/signoff-rbf_slice.txt](runs/signoff-rbf_slice.txt));
+its filled DEF is the same byte for byte in both. The cluster of `a42d504`
+was judged in two partial sign-off runs: the function, equivalence, crossing,
+coverage, mutant, placement, grid, macro and power checks pass, and so do
+slack (setup +12.5 ps at SS, hold +1.6 ps at FF, every mode and corner),
+electrical, clocks, SDC, constrained, exceptions, corners and parasitics.
+The line-rate goal is missed and listed. The levels check passes on the
+slice's run of the same build, and the routing, DRC, LVS and IR checks have
+not judged it
+([runs/cluster-signoff.rst](runs/cluster-signoff.rst)). The flow reads setup
++14.3 ps and hold +3.1 ps after the ECO with no router violation
+([runs/cluster-ports.rst](runs/cluster-ports.rst)). [runs/](runs/README.rst)
+has the run table and a record of each run that decided something; the
+figures below name their run. Figures that rest on the typical-only SRAM
+views or on the slice abstract are marked as estimates.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 740.7 ps (1.35 GHz) | slice: setup +18.8 ps, hold +10.2 ps at every corner and mode; cluster: setup +19.1 ps (SS) and hold +1.4 ps (FF) in the functional mode, met in the shift mode at SS and TT; the slack check's verdict and the shift mode at FF not yet printed (flow: +5.77 / +1.10 ps) | slice whole sign-off at `553b2fc`; the cluster timing check's reports on `553b2fc` (runs/cluster-signoff.rst); on the clean rebuild of `fdf17c4` the cluster's slack check passed at +15.6 / +4.1 ps |
-| Line rate at L = 8 (`line_interval_x100 * lanes`) | at most 1600 | 1600 (200 x 8) | bench `test=rate`, in the slice's whole sign-off at `553b2fc` |
-| Line rate at L = 2 to 8 | 16/L cycles a line | 800, 533, 400, 319, 266, 228, 200 (x 100) | `tests/lane_rate.sh` (`runs/record-channel.rst`) |
-| Flush latency from command acceptance | at most 17 cycles | 16 | bench `test=latency`, in the slice's whole sign-off at `553b2fc` |
-| Cells a partition | about 38,000 | 35,847 (synthesis) | slice whole sign-off at `553b2fc` |
-| Cells of the top's own logic | about 20,000 | 30,254 (synthesis) | flow at `553b2fc` |
-| Partition utilization | 63% | 61.0% at the floorplan, 63.8% routed and filled | own check `partition-outline` at `553b2fc` (the floorplan figure from the flow at `d63d613`, whose slice floorplan is the same) |
-| Partition outline | 1.5:1 wide | 218.65 x 145.26 um (1.505:1) | own check `partition-outline` at `553b2fc` |
-| Top channels between slices | at most 12 um | 10.26 um | own check `slice-channels` at `553b2fc`, and the floorplan check in CI |
-| Skew in a partition | 60 ps | 39.8 ps at SS, 27.9 ps at FF, in every slice of the cluster | own check `clock-skew` at `553b2fc` |
-| Skew across the cluster | 120 ps | 67.9 ps at SS, 64.7 ps at FF | own check `clock-skew` at `553b2fc` |
-| Port registers within 37 ps of the mean arrival | every corner | **missed**: of the cluster's 11,656, 5 outside at SS (worst +37.1 ps) and 47 at FF (worst +38.5 ps), all fill registers (all inside on `680005f`, worst 30.1 ps); the slice's own 763 within 17.6 ps | own check `clock-skew` at `553b2fc`; slice whole sign-off (clocks) at `553b2fc` |
-| SLVT share of cells | at most 32% | slice 2.7%, top 14.0%, cluster 4.9% | own check `vt-share` at `553b2fc` |
-| Static IR at 1.25 x virus power | at most 3% a rail | VDD 1.92% and VSS 1.52% of 0.63 V (12.08 and 9.56 mV, of which 3.0 and 3.2 mV inside the slice) | own check `ir-drop` at `553b2fc`, on the project's own power from the virus run's activity |
-| Static IR at the virus power, per level | 1.9% top, 0.5% slice | slice 0.34% (2.39 mV); cluster VDD 1.98% (13.9 mV at slice 6), VSS within its share, before the new top grid, which the sign-off has not judged yet | slice whole sign-off (ir) at `553b2fc`; cluster whole run (ir) at `b124189`, again on the clean rebuild of `fdf17c4` |
-| Power on the virus run | reported | slice 78.4 mW (TT); cluster: the top's cells 37.4 mW (the power check's instance table), with 78.2 mW given to each slice | slice whole sign-off at `553b2fc`; cluster partial run (power, passed) at `553b2fc` |
+| Core clock at SS, 0.63 V, 100 C | 740.7 ps (1.35 GHz) | slice: setup +18.8 ps, hold +10.2 ps at every corner and mode; cluster: setup +12.5 ps (SS) and hold +1.6 ps (FF), met in both modes at every corner (flow: +14.3 / +3.1 ps). Paths through the SRAMs at SS are estimates (a typical SRAM view with a derate) | slice whole sign-off at `a42d504`; cluster partial sign-off (timing) at `a42d504` |
+| Line rate at L = 8 (`line_interval_x100 * lanes`), the worse of one tag a bank and three tags a bank in turn | at most 1600 | **missed**: 4536 (567 x 8) with three tags a bank; 1600 (200 x 8) with one tag a bank | bench `test=rate`, in the slice's whole sign-off at `a42d504` (runs/bench-rate.rst) |
+| Line rate at L = 2 to 8 | 16/L cycles a line | one tag a bank: 800, 533, 400, 319, 266, 228, 200 (x 100), met; three tags a bank: 800, 623, 586, 571, 569, 567, 567, **missed** from L = 3 | `tests/lane_rate.sh` on the RTL of `a84e9c1` (runs/bench-rate.rst) |
+| Flush latency: edges from the command's acceptance (edge 0) to the first beat driven on `wchN_valid` | at most 17 | edge 15 at eight lanes (the receiver takes the beat on edge 16, which the bench's `flush_latency_cycles` counts: 16) | bench `test=latency`, in the slice's whole sign-off at `a42d504` |
+| Cells a partition | about 38,000 | 35,847 (synthesis) | slice whole sign-off at `a42d504` |
+| Cells of the top's own logic | about 20,000 | 30,646 (synthesis) | cluster partial sign-off (size) at `a42d504` |
+| Partition utilization | 63% | 61.0% at the floorplan, 63.8% routed and filled | own check `partition-outline` at `a42d504` (the floorplan figure from the flow at `d63d613`, whose slice floorplan is the same) |
+| Partition outline | 1.5:1 wide | 218.65 x 145.26 um (1.505:1) | own check `partition-outline` at `a42d504` |
+| Top channels between slices | at most 12 um | 10.26 um | own check `slice-channels` at `a42d504`, and the floorplan check in CI |
+| Skew in a partition | 60 ps | 39.8 ps at SS, 27.9 ps at FF, in every slice of the cluster | own check `clock-skew` at `a42d504` |
+| Skew across the cluster | 120 ps | 86.2 ps at SS, 69.6 ps at FF over every register; 75.1 ps by the sign-off's clock check | own check `clock-skew` and cluster partial sign-off (clocks) at `a42d504` |
+| Port registers within 37 ps of the mean arrival | every corner | **missed** at SS: 174 of the cluster's 11,656 outside, worst a slice egress register at -46.5 ps; all within at FF (worst -35.8 ps); the sign-off's clock check, which counts the top's own ports, reads 29.9 ps; the slice's own 763 within 17.6 ps | own check `clock-skew` and cluster partial sign-off (clocks) at `a42d504`; slice whole sign-off at `a42d504` |
+| SLVT share of cells | at most 32% | slice 2.7%, top 14.6%, cluster 4.8% | own check `vt-share` at `a42d504` |
+| Static IR at 1.25 x virus power | at most 3% a rail | estimate: VDD 1.79% and VSS 1.53% of 0.63 V (11.28 and 9.64 mV) | own check `ir-drop` at `a42d504`, on the project's own power from the virus run's activity |
+| Static IR at the virus power, per level | 1.9% top, 0.5% slice | estimates: slice 0.34% (2.39 mV); cluster not judged on the current grid (VDD 1.98% at slice 6 on the earlier grid of `b124189`) | slice whole sign-off (ir) at `a42d504`; cluster whole run (ir) at `b124189` |
+| Power on the virus run | reported | estimates: slice 78.6 mW (TT); cluster: the top's cells 38.5 mW, with 78.2 mW given to each slice (664.1 mW in all) | slice whole sign-off at `a42d504`; cluster partial sign-off (power, passed) at `a42d504` |
 
 The IR limit is shared as the plan derives it: 3% at 1.25 times the virus
 power is 2.4% at the virus power, 0.5% inside a slice and 1.9% from the bumps
@@ -69,23 +70,23 @@ Closed:
 
 - Specification, interface and the project's design review table (`doc/`), with the second review's cases S1 to S6.
 - Protocol models of the messages and of the slice's array pipeline (`make model`, about 13 minutes).
-- Reference model, RTL of every unit at full size, and the cluster testbench: all twelve runs pass. Coverage: slice 100% of lines and 99.3% of branches; mutants: slice 26 of 30 and 18 of 20 in control logic (whole sign-off at `d63d613`), cluster 30 of 30 and 19 of 20 (whole run of `553b2fc` up to its stop).
-- RTL freeze at `1ab5611` ([runs/rtl-freeze.rst](runs/rtl-freeze.rst)); coverage runs in CI from here on.
-- Both levels placed, with clock trees, routed with no router violation, through the ECO stage to filled GDS, the cluster's merged with the slice's; the slice's hand-off views (LEF, Liberty at SS, TT and FF, one corner a session).
-- The slice: SIGNOFF PASS in its whole sign-off run on the build of `553b2fc` ([runs/signoff-rbf_slice.txt](runs/signoff-rbf_slice.txt)), as on `d63d613` ([runs/slice-closure.rst](runs/slice-closure.rst)).
-- The cluster's function, equivalence, crossing, coverage, mutant and placement checks: all pass in the whole run of `553b2fc` up to its stop.
-- The routed stages' parasitics come from the same extraction as the sign-off's ([runs/extraction.rst](runs/extraction.rst)).
-- The project's own checks of skew, outline, channels, SLVT share and IR drop at 1.25 times the virus power (`make checks`); each is seen to fail on a planted fault (`make checks-negative`).
+- Reference model, RTL of every unit at full size, and the cluster testbench: all twelve runs pass, with cases for a reset that falls between two edges at every port and for register accesses across a core reset ([runs/port-resets.rst](runs/port-resets.rst)). Coverage: slice 100% of lines and 99.3% of branches, cluster 100% and 99.5%; mutants: slice 90% and 90% in control logic, cluster 96.7% and 95% (slice whole sign-off at `a42d504`, cluster partial sign-off at `a42d504`).
+- Port outputs low from the moment their reset falls, and the register port reset on both sides by either reset, at `a84e9c1`.
+- Both levels placed, with clock trees, routed with no router violation, through the ECO stage to filled GDS, the cluster's merged with the slice's; the slice's hand-off views (LEF, Liberty at SS, TT and FF, one corner a session) timed on the slice's own extraction.
+- The slice: SIGNOFF PASS in its whole sign-off runs on the builds of `407c7f0` and `a42d504` ([runs/signoff-rbf_slice.txt](runs/signoff-rbf_slice.txt)).
+- The cluster at `a42d504`: function, equivalence, crossing, coverage, mutant, placement, grid, macro, power, slack, electrical, clock, SDC, constrained, exception, corner and parasitics checks pass in partial sign-off runs ([runs/cluster-signoff.rst](runs/cluster-signoff.rst), [runs/signoff-rbf_cluster.txt](runs/signoff-rbf_cluster.txt)).
+- The routed stages' parasitics, the slice views' included, come from the same extraction as the sign-off's ([runs/extraction.rst](runs/extraction.rst)).
 - Scan shift through every chain of both levels (`make scan-shift`), the four-state reset check, and equivalence of the last netlist of each level with the RTL in CI.
 
 Open (listed in `signoff/pending`; the project's own checks under keys without a colon):
 
-- The cluster's whole sign-off run. None has ended: the run of `b124189` was ended by the kernel for lack of memory after 4 h 34 min, and the run of `553b2fc` was stopped after 37 minutes in its power check, its 14 verdicts all passed. Its layout checks are the long ones (the routing check's tiles take 18 GB each), so the rest of `553b2fc` was judged in partial runs ([runs/cluster-signoff.rst](runs/cluster-signoff.rst), [runs/signoff-rbf_cluster.txt](runs/signoff-rbf_cluster.txt)).
-- Routing at the slice pins. On the clean rebuild of `fdf17c4` the sign-off's routing check marked 826 places in two strips of the die, 725 of them end-of-line keep-outs at the slices' west pins, before a tile ran out of memory. From `694d6b4` on a pin takes its own touching metal in the abstract, and OpenROAD's router checker on windows of the routed cluster finds no marker at a slice pin; the sign-off's routing check has not judged it yet.
-- Port registers at FF: on `553b2fc`, 47 of the 11,656 lie up to 38.5 ps from the mean arrival, against 37 ps (5 at SS, up to 37.1 ps), all fill registers that the new placement's tree clocks late.
-- Flat timing with all eight slices' parasitics: hold at FF misses by 8.8 ps at fill inputs on `553b2fc` (setup is met there, +0.02 ps; it missed by 12.0 ps on `680005f`). The slices' port registers arrive before the top's on average, which accounts for part of the difference from the cluster's own +1.1 ps.
-- The paths from a slice's east pins to the crossbar, in one cycle, decide the cluster's slack in most builds; they want a register stage beside each slice, which is an RTL change ([runs/cluster-trials.rst](runs/cluster-trials.rst)). Each change of the slice abstract or the top's grid redraws the top's placement and tree, and the cluster's slack after the ECO has ranged from -24.4 to +12.7 ps with it.
-- Mutants: of the slice's six survivors, two now have cases (25 is caught, 102 is caught when one slice carries it but not in all eight at once), three do not show at the ports and one is open ([runs/mutant-survivors.rst](runs/mutant-survivors.rst)); the cluster's control survivor 101 (`half_open` of `u_fill` stuck at 0) has no case yet.
+- Line rate with three tags a bank: a slice flushes a line every 5.67 cycles at eight lanes (4536 against 1600), met only at two lanes. With two open record groups a slice every line of that workload closes a group, and the record beats of slices 0 to 3 share the channel of `bank[3:2]`. Meeting it needs a change of the plan's record layout, slot schedule or open groups ([runs/bench-rate.rst](runs/bench-rate.rst)).
+- The cluster's whole sign-off run. None has ended; on `a42d504` the routing, DRC, LVS and IR checks have not run.
+- Routing at the slice pins: on the clean rebuild of `fdf17c4` the routing check marked 826 places, most of them end-of-line keep-outs at the slices' west pins. From `694d6b4` on a pin takes its own touching metal in the abstract; the routing check has not judged that yet.
+- The cluster's static IR on the current grid (2 um M8 and M9 straps on a 6 um pitch): not judged by the sign-off; the own check reads VDD 1.79% at 1.25 times the virus power on `a42d504`.
+- Own checks on `a42d504` (`make checks`): flat hold at FF misses by 3.99 ps (TNS -380 ps) while flat setup is met (+13.41 ps), and at SS 174 port registers lie more than 37 ps from the mean arrival (worst -46.5 ps, slice egress registers that the top's tree clocks early). Outline, channels, SLVT share and IR pass.
+- The paths from a slice's east pins to the crossbar, in one cycle, decide the cluster's slack in most builds; they want a register stage beside each slice, which is an RTL change ([runs/cluster-trials.rst](runs/cluster-trials.rst)). Every change of the netlist, the views or the placement settings redraws the top's placement and tree ([runs/cluster-ports.rst](runs/cluster-ports.rst)).
+- Mutants: of the slice's survivors, three do not show at the ports ([runs/mutant-survivors.rst](runs/mutant-survivors.rst)); the cluster's control survivor has no case yet.
 - CI holds the cluster to its own routed reports (`tests/routed_gate.py`), since the cluster's sign-off takes hours.
 
 ## Using the repository
