@@ -189,7 +189,8 @@ Record                      Decision
                             nearness, ECO order: -75.5 to -11.6 ps
 `cluster-signoff.rst`_      Whole sign-off runs of the cluster; at b124189 LVS shorts and V4
                             markers at the slice pins (abstract corrected), IR 1.98% at the top;
-                            at 553b2fc pins take their own metal, 2 um M8/M9 straps, hold round
+                            at 553b2fc pins take their own metal, 2 um M8/M9 straps, hold round;
+                            at a42d504 every layout check passes in partial runs
 `rtl-freeze.rst`_           RTL frozen at 1ab5611; coverage and mutants at the freeze
 `cluster-trials.rst`_       Five trials on 2893aa6, none kept: the top's slack moves over 50 ps
                             without touching its failing paths, slice-to-spine paths need a stage
@@ -203,6 +204,8 @@ Record                      Decision
                             either reset; views on the stage's own extraction
 `cluster-ports.rst`_        Port registers at their ports, hold buffers out and faster buffers
                             in the ECO: cluster -25.0 to +14.3 ps in the flow
+`cluster-eco-trials.rst`_   Flat hold and port-register misses traced to the top's tree; a
+                            10 ps ECO hold margin and balanced slice clock pins not kept
 ==========================  ==================================================================
 
 .. _bench-rate.rst: bench-rate.rst
@@ -222,6 +225,7 @@ Record                      Decision
 .. _mutant-survivors.rst: mutant-survivors.rst
 .. _port-resets.rst: port-resets.rst
 .. _cluster-ports.rst: cluster-ports.rst
+.. _cluster-eco-trials.rst: cluster-eco-trials.rst
 
 Pictures
 --------

@@ -649,8 +649,43 @@ runs, one group at a time (``signoff-rbf_cluster.txt``):
 - Levels passes after the slice's whole run was repeated on the same build
   (SIGNOFF PASS).
 
-Not run on a42d504: routing, DRC, LVS and IR. The own checks (``make
-checks``) pass for outline, channels, SLVT share (top 14.6%) and IR (VDD
+Routing, DRC, LVS and IR then ran on the same build, one partial run each
+(``--only``, routing, DRC and IR side by side, LVS after DRC):
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items, 2601 s (the stale pending row aside)
+                      0 rule violations, 0 of 79554 signal nets open, 0 shorts
+   PASS  drc          3 of 3 items passed, 4971 s (782 of 3906 windows)
+   PASS  lvs          7 of 7 items passed, 994 s
+   PASS  ir           2 of 2 items, 2602 s (the stale pending row aside)
+                      VDD 1.41% (9.9 mV at u_slice_1), VSS 1.32% (9.24 mV
+                      at u_slice_7), at most 1.9%
+
+The router's checker, which the routing check runs in strips, found 278
+markers on tiles of 17 um and none on tiles of 21 um, and the check reported
+no violation; the end-of-line markers at the slices' pins of earlier builds
+did not come back. The routing and IR rows left ``signoff/pending``. The
+routing check's process held about 5 GB and each of its tiles up to 14 GB;
+the DRC check's own process about 11 GB; the IR check's up to 18 GB.
+
+The own checks (``make checks``) pass for outline, channels, SLVT share (top 14.6%) and IR (VDD
 1.79%, VSS 1.53% at 1.25 times the virus power), and fail for flat hold at FF
 (-3.99 ps, TNS -380 ps) and for the port registers at SS (174 of 11,656
 beyond 37 ps, worst a slice egress register at -46.5 ps); both are listed.
+
+Whole run of a42d504
+--------------------
+
+The whole run, ``signoff run signoff/rbf_cluster.toml --record -j 8``, took
+the same build of a42d504 after the partial runs above, alone on the machine,
+and ended after 3 h 17 min in **SIGNOFF OPEN**: 29 checks pass, frozen,
+antenna, faults and record do not apply (no frozen database, no antenna
+rules in the kit, no project fault listed, and a recording run writes its
+figures instead of comparing them), and the only open item is the listed
+line-rate goal (4536 against 1600). Its figures match the partial runs: setup
++12.5 ps at SS and hold +1.6 ps at FF, routing with 0 violations, IR VDD
+1.41% and VSS 1.32%, power 664.1 mW. Its 25 figures are now the cluster's
+rows of ``signoff.csv``. The process held up to about 24 GB; the routing
+check's strips waited while the other checks ran, so that check ended last,
+after 11,799 s. Every line that it printed is in ``signoff-rbf_cluster.txt``.

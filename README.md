@@ -11,7 +11,7 @@ with 80 SRAM macros.
 
 ![Placed cluster, slices on the west, spine on the east](runs/rbf_cluster.4_place.png)
 
-**Status: not signed off.** Ports now close as their reset falls: every
+**Status: the slice is signed off; the cluster is not (SIGNOFF OPEN, one listed goal).** Ports now close as their reset falls: every
 handshake output of the core is the AND of its register with a reset
 synchronizer beside the port, and each side of the register port is reset
 by either reset through a synchronizer of its own clock. The slice views are
@@ -22,19 +22,23 @@ Both levels were laid out again at `a42d504`.
 The slice ends in **SIGNOFF PASS** in its whole sign-off runs on the builds
 of `407c7f0` and `a42d504` ([runs/signoff-rbf_slice.txt](runs/signoff-rbf_slice.txt));
 its filled DEF is the same byte for byte in both. The cluster of `a42d504`
-was judged in two partial sign-off runs: the function, equivalence, crossing,
-coverage, mutant, placement, grid, macro and power checks pass, and so do
-slack (setup +12.5 ps at SS, hold +1.6 ps at FF, every mode and corner),
-electrical, clocks, SDC, constrained, exceptions, corners and parasitics.
-The line-rate goal is missed and listed. The levels check passes on the
-slice's run of the same build, and the routing, DRC, LVS and IR checks have
-not judged it
-([runs/cluster-signoff.rst](runs/cluster-signoff.rst)). The flow reads setup
-+14.3 ps and hold +3.1 ps after the ECO with no router violation
-([runs/cluster-ports.rst](runs/cluster-ports.rst)). [runs/](runs/README.rst)
-has the run table and a record of each run that decided something; the
-figures below name their run. Figures that rest on the typical-only SRAM
-views or on the slice abstract are marked as estimates.
+ends in **SIGNOFF OPEN** in a whole sign-off run (3 h 17 min): 29 checks
+pass and the one open item is the line-rate goal, which is missed and listed
+([runs/signoff-rbf_cluster.txt](runs/signoff-rbf_cluster.txt),
+[runs/cluster-signoff.rst](runs/cluster-signoff.rst)). Among them: slack
+(setup +12.5 ps at SS, hold +1.6 ps at FF, every mode and corner), clocks,
+electrical, SDC, crossings, equivalence, coverage (100% of lines, 99.5% of
+branches), mutants, power, levels, routing (0 violations, opens or shorts),
+DRC, LVS and IR (VDD 1.41% and VSS 1.32% of the top's 1.9%). The same checks
+had passed one at a time in partial runs on the same build.
+The flow reads setup +14.3 ps and hold +3.1 ps after the ECO with no router
+violation ([runs/cluster-ports.rst](runs/cluster-ports.rst)). Two of the
+project's own checks miss on the cluster, flat hold at FF and the port
+registers' arrival window at SS; their cause and two ECO trials that were not
+kept are in [runs/cluster-eco-trials.rst](runs/cluster-eco-trials.rst).
+[runs/](runs/README.rst) has the run table and a record of each run that
+decided something; the figures below name their run. Figures that rest on
+the typical-only SRAM views or on the slice abstract are marked as estimates.
 
 ## Targets
 
@@ -54,7 +58,7 @@ views or on the slice abstract are marked as estimates.
 | Port registers within 37 ps of the mean arrival | every corner | **missed** at SS: 174 of the cluster's 11,656 outside, worst a slice egress register at -46.5 ps; all within at FF (worst -35.8 ps); the sign-off's clock check, which counts the top's own ports, reads 29.9 ps; the slice's own 763 within 17.6 ps | own check `clock-skew` and cluster partial sign-off (clocks) at `a42d504`; slice whole sign-off at `a42d504` |
 | SLVT share of cells | at most 32% | slice 2.7%, top 14.6%, cluster 4.8% | own check `vt-share` at `a42d504` |
 | Static IR at 1.25 x virus power | at most 3% a rail | estimate: VDD 1.79% and VSS 1.53% of 0.63 V (11.28 and 9.64 mV) | own check `ir-drop` at `a42d504`, on the project's own power from the virus run's activity |
-| Static IR at the virus power, per level | 1.9% top, 0.5% slice | estimates: slice 0.34% (2.39 mV); cluster not judged on the current grid (VDD 1.98% at slice 6 on the earlier grid of `b124189`) | slice whole sign-off (ir) at `a42d504`; cluster whole run (ir) at `b124189` |
+| Static IR at the virus power, per level | 1.9% top, 0.5% slice | estimates: slice 0.34% (2.39 mV); cluster VDD 1.41% (9.9 mV) and VSS 1.32% (9.24 mV) from the bumps to the slices | slice whole sign-off (ir) at `a42d504`; cluster partial sign-off (ir) at `a42d504` |
 | Power on the virus run | reported | estimates: slice 78.6 mW (TT); cluster: the top's cells 38.5 mW, with 78.2 mW given to each slice (664.1 mW in all) | slice whole sign-off at `a42d504`; cluster partial sign-off (power, passed) at `a42d504` |
 
 The IR limit is shared as the plan derives it: 3% at 1.25 times the virus
@@ -74,17 +78,14 @@ Closed:
 - Port outputs low from the moment their reset falls, and the register port reset on both sides by either reset, at `a84e9c1`.
 - Both levels placed, with clock trees, routed with no router violation, through the ECO stage to filled GDS, the cluster's merged with the slice's; the slice's hand-off views (LEF, Liberty at SS, TT and FF, one corner a session) timed on the slice's own extraction.
 - The slice: SIGNOFF PASS in its whole sign-off runs on the builds of `407c7f0` and `a42d504` ([runs/signoff-rbf_slice.txt](runs/signoff-rbf_slice.txt)).
-- The cluster at `a42d504`: function, equivalence, crossing, coverage, mutant, placement, grid, macro, power, slack, electrical, clock, SDC, constrained, exception, corner and parasitics checks pass in partial sign-off runs ([runs/cluster-signoff.rst](runs/cluster-signoff.rst), [runs/signoff-rbf_cluster.txt](runs/signoff-rbf_cluster.txt)).
+- The cluster at `a42d504`: SIGNOFF OPEN in its whole sign-off run, every check passing but the listed line-rate goal; the same checks passed in partial sign-off runs ([runs/cluster-signoff.rst](runs/cluster-signoff.rst), [runs/signoff-rbf_cluster.txt](runs/signoff-rbf_cluster.txt)).
 - The routed stages' parasitics, the slice views' included, come from the same extraction as the sign-off's ([runs/extraction.rst](runs/extraction.rst)).
 - Scan shift through every chain of both levels (`make scan-shift`), the four-state reset check, and equivalence of the last netlist of each level with the RTL in CI.
 
 Open (listed in `signoff/pending`; the project's own checks under keys without a colon):
 
 - Line rate with three tags a bank: a slice flushes a line every 5.67 cycles at eight lanes (4536 against 1600), met only at two lanes. With two open record groups a slice every line of that workload closes a group, and the record beats of slices 0 to 3 share the channel of `bank[3:2]`. Meeting it needs a change of the plan's record layout, slot schedule or open groups ([runs/bench-rate.rst](runs/bench-rate.rst)).
-- The cluster's whole sign-off run. None has ended; on `a42d504` the routing, DRC, LVS and IR checks have not run.
-- Routing at the slice pins: on the clean rebuild of `fdf17c4` the routing check marked 826 places, most of them end-of-line keep-outs at the slices' west pins. From `694d6b4` on a pin takes its own touching metal in the abstract; the routing check has not judged that yet.
-- The cluster's static IR on the current grid (2 um M8 and M9 straps on a 6 um pitch): not judged by the sign-off; the own check reads VDD 1.79% at 1.25 times the virus power on `a42d504`.
-- Own checks on `a42d504` (`make checks`): flat hold at FF misses by 3.99 ps (TNS -380 ps) while flat setup is met (+13.41 ps), and at SS 174 port registers lie more than 37 ps from the mean arrival (worst -46.5 ps, slice egress registers that the top's tree clocks early). Outline, channels, SLVT share and IR pass.
+- Own checks on `a42d504` (`make checks`): flat hold at FF misses by 3.99 ps (TNS -380 ps) while flat setup is met (+13.41 ps), and at SS 174 port registers lie more than 37 ps from the mean arrival (worst -46.5 ps, slice 2's registers: the top's tree reaches slice 2's clock pin 38 ps before the latest slice pin). Outline, channels, SLVT share and IR pass. The top's own port registers span 75 ps at SS, more than the window allows, and the fill inputs of slices 0 and 1 have little room between setup at SS and hold at FF, so both need the clock tree stage changed, not the ECO ([runs/cluster-eco-trials.rst](runs/cluster-eco-trials.rst)).
 - The paths from a slice's east pins to the crossbar, in one cycle, decide the cluster's slack in most builds; they want a register stage beside each slice, which is an RTL change ([runs/cluster-trials.rst](runs/cluster-trials.rst)). Every change of the netlist, the views or the placement settings redraws the top's placement and tree ([runs/cluster-ports.rst](runs/cluster-ports.rst)).
 - Mutants: of the slice's survivors, three do not show at the ports ([runs/mutant-survivors.rst](runs/mutant-survivors.rst)); the cluster's control survivor has no case yet.
 - CI holds the cluster to its own routed reports (`tests/routed_gate.py`), since the cluster's sign-off takes hours.
