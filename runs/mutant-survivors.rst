@@ -82,3 +82,36 @@ on reasoning only, and no case has caught it.
 The sign-off's mutant check has not been run again on these cases. The bench
 passes all twelve runs with them, in 28.1 s of processor time (about 27 s
 before).
+
+Cluster survivor 101
+--------------------
+
+The cluster's mutant check caught 30 of 30 mutants and 19 of 20 in control
+logic in every run since the freeze, and its whole run on the build of
+a42d504 left survivor 101: ``half_open`` of ``u_fill`` stuck at 0 in
+``u_slice_1`` (``rtl/slice/rbf_fill.sv``, line 286). The flag is one of the
+BIST refusal terms and has no other load.
+
+We applied the mutation to a copy of the RTL of 26f3d0f in two ways, in
+``u_slice_1`` alone and in all eight slices, and ran the twelve bench runs on
+each. All twelve pass in both, so the mutant survives the bench as it does
+the sign-off.
+
+It does not show at the ports. A half 0 marks its line dirty when it is
+classified, so from then on the line is dirty or pending until a flush reads
+it. While the beat waits in the queue, ``fill_busy`` is high. Once it is
+written, ``written_valid`` keeps the walker off the line until its half 1 is
+written too, so a flush that took the line can't end before that, and
+``flush_busy`` stays high. Each time ``half_open`` is high at the BIST check,
+``dirty_any``, ``pending_any``, ``fill_busy`` or ``flush_busy`` is high too,
+and the start is refused either way. A probe in the copy's ``rbf_mbist``
+printed every check cycle over the twelve runs, on the unmutated RTL: 31
+checks, of which 3 had ``half_open`` high, each with a dirty line, and none
+with ``half_open`` as the only term.
+
+=========  ==========================================  =================================================
+Survivor   Mutation                                    Result
+=========  ==========================================  =================================================
+101        ``half_open`` stuck at 0 in                 Not visible at the ports; survives the bench in
+           ``u_slice_1.u_fill``                        one slice and in all eight
+=========  ==========================================  =================================================
