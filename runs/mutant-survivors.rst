@@ -83,35 +83,54 @@ The sign-off's mutant check has not been run again on these cases. The bench
 passes all twelve runs with them, in 28.1 s of processor time (about 27 s
 before).
 
-Cluster survivor 101
---------------------
+Cluster survivors
+-----------------
 
-The cluster's mutant check caught 30 of 30 mutants and 19 of 20 in control
-logic in every run since the freeze, and its whole run on the build of
-a42d504 left survivor 101: ``half_open`` of ``u_fill`` stuck at 0 in
-``u_slice_1`` (``rtl/slice/rbf_fill.sv``, line 286). The flag is one of the
-BIST refusal terms and has no other load.
+The cluster's mutant check left two survivors on the RTL of a84e9c1, in the
+whole run on the build of a42d504 and again in CI on 26f3d0f (29 of 30
+caught, 19 of 20 in control logic):
 
-We applied the mutation to a copy of the RTL of 26f3d0f in two ways, in
-``u_slice_1`` alone and in all eight slices, and ran the twelve bench runs on
-each. All twelve pass in both, so the mutant survives the bench as it does
-the sign-off.
+.. code-block:: text
 
-It does not show at the ports. A half 0 marks its line dirty when it is
-classified, so from then on the line is dirty or pending until a flush reads
-it. While the beat waits in the queue, ``fill_busy`` is high. Once it is
-written, ``written_valid`` keeps the walker off the line until its half 1 is
-written too, so a flush that took the line can't end before that, and
-``flush_busy`` stays high. Each time ``half_open`` is high at the BIST check,
-``dirty_any``, ``pending_any``, ``fill_busy`` or ``flush_busy`` is high too,
+   survivor 5 (all): rtl/top/rbf_xbar.sv:206: u_xbar.prefer_high[1] stuck at 0
+   survivor 101 (control): rtl/slice/rbf_fill.sv:286: u_slice_1.u_fill.half_open stuck at 0
+
+We applied each to a copy of the RTL by hand and ran the bench on it.
+
+Survivor 5. A slice that two channels pick in one cycle keeps the lower and
+the higher grant in turn, and the mutant makes slice 1 keep the lower one
+every time. Beats still arrive whole and in order, so only their cycles
+change, and the latency run's mirrored flushes compare those cycles. Its
+flushes of slices 1 and 7 were too short to give slice 1 a second double
+pick. A mirrored flush of 16 and 16 raw lines in slots 3 and 4 now does:
+
+.. code-block:: text
+
+   mirrored flush of 16 and 16 lines: beat 32 left slice 1 on cycle 67 (kind 0)
+   and slice 7 on cycle 65 (kind 0)
+
+The same mutation in each of the other seven slices, one at a time, fails
+the latency run too, and the unmutated RTL passes it at 2, 5 and 8 lanes.
+
+Survivor 101. The flag is one of the BIST refusal terms and has no other
+load. With the mutation in ``u_slice_1`` alone, and in all eight slices, all
+twelve bench runs pass. It does not show at the ports. A half 0 marks its
+line dirty when it is classified, so from then on the line is dirty or
+pending until a flush reads it. While the beat waits in the queue,
+``fill_busy`` is high. Once it is written, ``written_valid`` keeps the walker
+off the line until its half 1 is written too, so a flush that took the line
+can't end before that, and ``flush_busy`` stays high. Whenever
+``half_open`` is high at the BIST check, another refusal term is high too,
 and the start is refused either way. A probe in the copy's ``rbf_mbist``
-printed every check cycle over the twelve runs, on the unmutated RTL: 31
-checks, of which 3 had ``half_open`` high, each with a dirty line, and none
-with ``half_open`` as the only term.
+printed every check cycle of the twelve runs on the unmutated RTL: 31
+checks, 3 with ``half_open`` high, each with a dirty line, and none with
+``half_open`` as the only term.
 
 =========  ==========================================  =================================================
 Survivor   Mutation                                    Result
 =========  ==========================================  =================================================
+5          ``prefer_high[1]`` stuck at 0 in            Caught by a new mirrored flush in the latency run
+           ``u_xbar``
 101        ``half_open`` stuck at 0 in                 Not visible at the ports; survives the bench in
            ``u_slice_1.u_fill``                        one slice and in all eight
 =========  ==========================================  =================================================

@@ -1339,6 +1339,8 @@ module rbf_cluster_tb;
     mirror_flush(1, 7, 3, 12, 12, FORMAT_DELTA8);
     mirror_flush(4, 2, 8, 12, 12, FORMAT_DELTA8);
     mirror_flush(5, 3, 7, 12, 12, FORMAT_DELTA8);
+    // long raw runs: slices 1 and 7 are picked by two channels in one cycle more than once
+    mirror_flush(1, 7, 3, 16, 16, FORMAT_RAW);
     check_flush_registers();
   endtask
 
