@@ -198,8 +198,8 @@ Record                      Decision
                             SIGNOFF PASS, cluster setup at SS -0.04 to +2.8 ps
 `fill-inputs.rst`_          ECO steps the fill inputs' hold cells down; cluster setup +0.4 to
                             +2.1 ps in the flow, flat setup -2.8 to +4.1 ps
-`mutant-survivors.rst`_     Cases for slice survivors 25 and 102; three do not show at the
-                            ports, nor does the cluster's survivor 101
+`mutant-survivors.rst`_     Cases for slice survivors 25 and 102 and cluster survivor 5; three
+                            slice survivors and cluster survivor 101 do not show at the ports
 `port-resets.rst`_          Port outputs gated by reset synchronizers, register port reset by
                             either reset; views on the stage's own extraction
 `cluster-ports.rst`_        Port registers at their ports, hold buffers out and faster buffers

@@ -74,7 +74,7 @@ Closed:
 
 - Specification, interface and the project's design review table (`doc/`), with the second review's cases S1 to S6.
 - Protocol models of the messages and of the slice's array pipeline (`make model`, about 13 minutes).
-- Reference model, RTL of every unit at full size, and the cluster testbench: all twelve runs pass, with cases for a reset that falls between two edges at every port and for register accesses across a core reset ([runs/port-resets.rst](runs/port-resets.rst)). Coverage: slice 100% of lines and 99.3% of branches, cluster 100% and 99.5%; mutants: slice 90% and 90% in control logic, cluster 96.7% and 95% (slice whole sign-off at `a42d504`, cluster partial sign-off at `a42d504`).
+- Reference model, RTL of every unit at full size, and the cluster testbench: all twelve runs pass, with cases for a reset that falls between two edges at every port and for register accesses across a core reset ([runs/port-resets.rst](runs/port-resets.rst)). Coverage: slice 100% of lines and 99.3% of branches, cluster 100% and 99.5%; mutants: slice 90% and 90% in control logic (slice whole sign-off at `a42d504`), cluster 96.7% and 95% on the bench of `a42d504` and 100% and 95% on that of `15e8d5c` (cluster whole sign-off at `a42d504`, partial sign-off at `15e8d5c`).
 - Port outputs low from the moment their reset falls, and the register port reset on both sides by either reset, at `a84e9c1`.
 - Both levels placed, with clock trees, routed with no router violation, through the ECO stage to filled GDS, the cluster's merged with the slice's; the slice's hand-off views (LEF, Liberty at SS, TT and FF, one corner a session) timed on the slice's own extraction.
 - The slice: SIGNOFF PASS in its whole sign-off runs on the builds of `407c7f0` and `a42d504` ([runs/signoff-rbf_slice.txt](runs/signoff-rbf_slice.txt)).
@@ -87,7 +87,7 @@ Open (listed in `signoff/pending`; the project's own checks under keys without a
 - Line rate with three tags a bank: a slice flushes a line every 5.67 cycles at eight lanes (4536 against 1600), met only at two lanes. With two open record groups a slice every line of that workload closes a group, and the record beats of slices 0 to 3 share the channel of `bank[3:2]`. Meeting it needs a change of the plan's record layout, slot schedule or open groups ([runs/bench-rate.rst](runs/bench-rate.rst)).
 - Own checks on `a42d504` (`make checks`): flat hold at FF misses by 3.99 ps (TNS -380 ps) while flat setup is met (+13.41 ps), and at SS 174 port registers lie more than 37 ps from the mean arrival (worst -46.5 ps, slice 2's registers: the top's tree reaches slice 2's clock pin 38 ps before the latest slice pin). Outline, channels, SLVT share and IR pass. The top's own port registers span 75 ps at SS, more than the window allows, and the fill inputs of slices 0 and 1 have little room between setup at SS and hold at FF, so both need the clock tree stage changed, not the ECO ([runs/cluster-eco-trials.rst](runs/cluster-eco-trials.rst)).
 - The paths from a slice's east pins to the crossbar, in one cycle, decide the cluster's slack in most builds; they want a register stage beside each slice, which is an RTL change ([runs/cluster-trials.rst](runs/cluster-trials.rst)). Every change of the netlist, the views or the placement settings redraws the top's placement and tree ([runs/cluster-ports.rst](runs/cluster-ports.rst)).
-- Mutants: of the slice's survivors, three do not show at the ports ([runs/mutant-survivors.rst](runs/mutant-survivors.rst)); the cluster's control survivor (101, a BIST refusal term) does not show at the ports either, since every state that raises it also raises another refusal term; the bench passes with it applied.
+- Mutants: of the slice's survivors, three do not show at the ports ([runs/mutant-survivors.rst](runs/mutant-survivors.rst)); of the cluster's, survivor 5 (the crossbar's choice between two grants of slice 1) is caught by a longer mirrored flush in the latency run (30 of 30 and 19 of 20 in a partial sign-off run at `15e8d5c`), and survivor 101 (a BIST refusal term) does not show at the ports, since every state that raises it also raises another refusal term ([runs/mutant-survivors.rst](runs/mutant-survivors.rst)).
 - CI holds the cluster to its own routed reports (`tests/routed_gate.py`), since the cluster's sign-off takes hours.
 
 ## Using the repository
