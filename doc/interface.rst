@@ -211,11 +211,12 @@ Bank slots
 A flush runs in slots ``t`` = 0 to 15, starting at 0. In slot ``t`` slice ``s``
 reads only lines of bank ``(s mod 4 + 8 (s div 4) + t) mod 16``. Within a bank a
 slice reads color lines before depth lines, each in increasing ``index[7:4]``.
-A line whose half 1 is not yet written when its turn comes is read once it is,
-after the bank's later lines. For example, take a bank that holds the color
-lines with ``index[7:4]`` = 2 and 8, and half 1 of line 2 accepted on the
-command's edge. Line 8 is read on edge 4 and its first beat leaves from edge
-15, and line 2 then goes out from edge 17 (edges as in Latency and rate).
+A line whose half 1 is not yet written when its turn comes is passed over and
+read once it is written, ahead of the lines of its bank still unread then. For
+example, take a bank that holds the color lines with ``index[7:4]`` = 2 and 8,
+and half 1 of line 2 accepted on the command's edge. Line 8 is read on edge 4
+and its first beat leaves from edge 15, and line 2 then goes out from edge 17
+(edges as in Latency and rate).
 The cluster moves to the next slot once every slice has at most ``SLOT_LEAD``
 lines left in its bank; a slice finishes the lines of its old bank before it
 starts on its new one. Slots in which no slice holds a pending line are
@@ -334,7 +335,7 @@ Top registers
      - ``STATUS``
      - RO
      - 0
-     - ``[0]`` flush running, ``[1]`` any slice's BIST busy, ``[7:4]`` current slot, 0 while no flush runs
+     - ``[0]`` flush running, ``[1]`` any slice's BIST busy, ``[7:4]`` current slot; it returns to 0 one cycle after ``[0]`` falls
    * - ``0x10``
      - ``CTX_ID``
      - RO
